@@ -461,7 +461,13 @@ placement into 15 core chains and one APB chain, on ``scan_in[15:0]`` and ``scan
 ends on the first stage of a synchronizer. ``scan_en`` reaches the scan flops and the test enable of each
 clock gate, so gated registers shift in mode ``shift``.
 
-Clock gates come from ``pmh_clock_gate`` (``ICGx1_ASAP7_75t_R``) on the walk slots and the contexts. The
+Clock gates come from ``pmh_clock_gate`` (``ICGx1_ASAP7_75t_R``) on the walk slots and the contexts. A
+slot's control register is gated by its own phase: the gate is open while the slot is busy and in the cycle
+that a new walk arrives, because every other event reaches a busy slot only. The late scheduler grants then
+reach the register's data input and not the gate's enable, which is timed against a clock that arrives
+ahead of the registers below the gate. The request, pointer and guest-physical address registers have
+gates that open only on the events that write them. The scheduler hands each grant to the slots as a
+one-hot vector, so that no slot compares a slot number. The
 port registers use enable multiplexers instead of clock gates, so that their clock arrives with the tree's
 mean arrival, from which the port budgets count. The core tree is built with its wire model on M5, and the
 macro clock pins are tapped from the register tree as described under Timing budgets.

@@ -24,8 +24,9 @@ puts "macro clock pins taken off the tree: [llength $macros]"
 
 # core tree from the clk pin in the middle of the south edge, APB tree from pclk at the south-west corner
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+# the 81 slot, context and queue gates each start a branch of their own; levels are balanced across them
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
-  -repair_clock_nets
+  -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

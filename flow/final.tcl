@@ -22,5 +22,5 @@ report_corners final
 report_clock_skew -digits 1
 write_clock_report final
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-report_wire_length -summary
+report_wire_length -detailed_route -summary
 report_design_area

@@ -14,6 +14,11 @@ estimate_parasitics -placement
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 
+# setup repair on placement parasitics: it resizes the weak repeaters that the timing-driven global
+# placement leaves on long select nets, which otherwise make the placed slack depend on the run
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns $::env(PLACE_REPAIR_TNS_PCT)
+
 # buffers that repair put inside the slot fence join it, so that legalization keeps them there
 set block [ord::get_db_block]
 set fence [$block findRegion slots_fence]

@@ -31,9 +31,19 @@ route_globally $::env(FLOW_BUILD)/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners route_global
 
-# repair with global-route parasitics, then route the changed nets again
+# slew and load first: long routed wires that placement did not see can cost a nanosecond on one stage
 repair_design
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_END_PCT)
+report_corners route_electrical
+
+# timing repair on route parasitics is slow, and a miss of several hundred ps needs a netlist or placement change
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$setup < $::env(ROUTE_REPAIR_LIMIT_PS)} {
+  puts "WARNING: setup slack $setup ps on global-route parasitics is below ROUTE_REPAIR_LIMIT_PS\
+    ($::env(ROUTE_REPAIR_LIMIT_PS) ps): no setup repair here; the detailed-route stage judges the limits"
+} else {
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_END_PCT)
+}
+# hold repair, then route the changed nets again
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
 set_dont_use [get_lib_cells */HB*]
@@ -46,34 +56,5 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_corners route_repaired
 
-# a restart point before the long detailed route, written before the check so that a stopped run can be read
-write_db $::env(FLOW_BUILD)/6_1_global.odb
-
-# detailed routing takes most of the run: start it only close to timing closure
-set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$setup < $::env(ROUTE_SETUP_LIMIT_PS) || $hold < $::env(ROUTE_HOLD_LIMIT_PS)} {
-  error "after global route, setup slack $setup ps and hold slack $hold ps against limits of\
-    $::env(ROUTE_SETUP_LIMIT_PS) and $::env(ROUTE_HOLD_LIMIT_PS) ps"
-}
-
-# ASAP7 has no antenna rules, so both find nothing; they stay for a kit that has them
-check_antennas
-repair_antennas -iterations 3
-
-detailed_route -output_drc $::env(FLOW_BUILD)/route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "detailed route: $violations violations"
-if {$violations} {
-  error "detailed route left $violations violations, listed in route_drc.rpt"
-}
-
-# fill every row, keeping the taps
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# the database and the DEF go out before any extraction, which would drop the router's patches
-write_def $::env(FLOW_BUILD)/6_route.def
-report_design_area
-save_design 6_route.odb
+# the restart point before the long detailed route
+save_design 6_1_global.odb

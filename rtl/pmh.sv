@@ -129,11 +129,12 @@ module pmh
   slot_t [NUM_SLOTS-1:0]                slots;
   logic                                 slots_walking;
   logic [NUM_PORTS-1:0]                 port_pending;
-  grant_t                               redirect_grant;
-  grant_t                               nested_lookup_grant;
-  grant_t [NUM_CACHES-1:0]              fill_grant;
-  grant_t                               read_grant;
   grant_t                               completion_grant;
+  logic [NUM_SLOTS-1:0]                 redirect_hits;
+  logic [NUM_SLOTS-1:0]                 nested_lookup_hits;
+  logic [NUM_CACHES-1:0][NUM_SLOTS-1:0] fill_hits;
+  logic [NUM_SLOTS-1:0]                 read_hits;
+  logic [NUM_SLOTS-1:0]                 completion_hits;
   logic                                 completion_direct;
   logic [1:0]                           completion_port;
   logic                                 check_lookup_taken;
@@ -404,11 +405,11 @@ module pmh
     .direct_taken        (direct_taken),
     .direct_source       (direct_source),
     .check               (check),
-    .redirect_grant      (redirect_grant),
-    .nested_lookup_grant (nested_lookup_grant),
-    .fill_grant          (fill_grant),
-    .read_grant          (read_grant),
-    .completion_grant    (completion_grant),
+    .redirect_hits       (redirect_hits),
+    .nested_lookup_hits  (nested_lookup_hits),
+    .fill_hits           (fill_hits),
+    .read_hits           (read_hits),
+    .completion_hits     (completion_hits),
     .completion_direct   (completion_direct),
     .check_lookup_taken  (check_lookup_taken),
     .guest_root          (guest_root),
@@ -431,14 +432,12 @@ module pmh
     .redirect_thread     (redirect_thread),
     .redirect_page       (redirect_page),
     .redirect_ready      (redirect_ready),
-    .redirect_grant      (redirect_grant),
     .nested_valid        (nested_valid),
     .nested_slot         (nested_slot),
     .nested_thread       (nested_thread),
     .nested_page         (nested_page),
     .nested_write        (nested_write),
     .nested_ready        (nested_ready),
-    .nested_lookup_grant (nested_lookup_grant),
     .fill_valid          (fill_valid),
     .fill_level          (fill_level),
     .fill_thread         (fill_thread),
@@ -450,7 +449,6 @@ module pmh
     .fill_large          (fill_large),
     .fill_dirty          (fill_dirty),
     .fill_ready          (fill_accepted),
-    .fill_grant          (fill_grant),
     .results             (results),
     .direct_valid        (direct_valid),
     .direct_source       (direct_source),
@@ -458,13 +456,17 @@ module pmh
     .scheduled_valid     (scheduled_valid),
     .scheduled_word      (scheduled_word),
     .scheduled_ready     (scheduled_ready),
-    .read_grant          (read_grant),
     .pop_taken           (pop_taken),
     .completion_grant    (completion_grant),
     .completion_direct   (completion_direct),
     .completion_port     (completion_port),
     .push_valid          (push_valid),
-    .push_data           (push_data)
+    .push_data           (push_data),
+    .redirect_hits       (redirect_hits),
+    .nested_lookup_hits  (nested_lookup_hits),
+    .fill_hits           (fill_hits),
+    .read_hits           (read_hits),
+    .completion_hits     (completion_hits)
   );
 
   // cache port connections: redirect only at the guest cache; new lookups from decode at guest and

@@ -250,14 +250,25 @@ package pmh_pkg;
     return {|request, index};
   endfunction
 
-  // round-robin grant as a one-hot vector: the lowest request above the last grant (one-hot), else the
-  // lowest request
-  function automatic logic [31:0] round_robin_grant(input logic [31:0] request, input logic [31:0] last);
-    logic [31:0] above;
-    logic [31:0] chosen;
-    above = request & ~((last << 1) - 32'd1);
-    chosen = (above != 32'd0) ? above : request;
-    return chosen & (~chosen + 32'd1);
+  // round-robin grant as a one-hot vector: the lowest request above the last grant, else the lowest
+  // request. `above` marks the positions above the last grant; a prefix OR over the doubled request keeps
+  // the depth logarithmic
+  function automatic logic [31:0] round_robin_onehot(input logic [31:0] request, input logic [31:0] above);
+    logic [63:0] doubled;
+    logic [63:0] seen;
+    logic [63:0] first;
+    doubled = {request, request & above};
+    seen = doubled;
+    for (int step = 1; step < 64; step = step * 2) begin
+      seen = seen | (seen << step);
+    end
+    first = doubled & ~(seen << 1);
+    return first[31:0] | first[63:32];
+  endfunction
+
+  // the positions above a one-hot grant, for the next round-robin pick
+  function automatic logic [31:0] positions_above(input logic [31:0] onehot);
+    return ~((onehot << 1) - 32'd1);
   endfunction
 
   function automatic logic [4:0] onehot_index(input logic [31:0] onehot);

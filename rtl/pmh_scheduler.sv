@@ -14,7 +14,6 @@ module pmh_scheduler
   output logic [2:0]                          redirect_thread,
   output logic [44:0]                         redirect_page,
   input  logic                                redirect_ready,
-  output grant_t                              redirect_grant,
 
   // walk lookup to the nested cache
   output logic                                nested_valid,
@@ -23,7 +22,6 @@ module pmh_scheduler
   output logic [44:0]                         nested_page,
   output logic                                nested_write,
   input  logic                                nested_ready,
-  output grant_t                              nested_lookup_grant,
 
   // cache fills
   output logic [NUM_CACHES-1:0]               fill_valid,
@@ -37,7 +35,6 @@ module pmh_scheduler
   output logic [NUM_CACHES-1:0]               fill_large,
   output logic [NUM_CACHES-1:0]               fill_dirty,
   input  logic [NUM_CACHES-1:0]               fill_ready,
-  output grant_t [NUM_CACHES-1:0]             fill_grant,
 
   // memory reads
   input  lookup_result_t [NUM_CACHES-1:0]     results,
@@ -47,7 +44,6 @@ module pmh_scheduler
   output logic                                scheduled_valid,
   output logic [63:0]                         scheduled_word,
   input  logic                                scheduled_ready,
-  output grant_t                              read_grant,
 
   // completions into the fill queues
   input  logic [NUM_PORTS-1:0]                pop_taken,
@@ -55,7 +51,14 @@ module pmh_scheduler
   output logic                                completion_direct,
   output logic [1:0]                          completion_port,
   output logic [NUM_PORTS-1:0]                push_valid,
-  output logic [95:0]                         push_data
+  output logic [95:0]                         push_data,
+
+  // the same grants as one-hot slot vectors, so that a slot needs no compare of the slot number
+  output logic [NUM_SLOTS-1:0]                redirect_hits,
+  output logic [NUM_SLOTS-1:0]                nested_lookup_hits,
+  output logic [NUM_CACHES-1:0][NUM_SLOTS-1:0] fill_hits,
+  output logic [NUM_SLOTS-1:0]                read_hits,
+  output logic [NUM_SLOTS-1:0]                completion_hits
 );
 
   logic [31:0]                    redirect_request;
@@ -81,14 +84,25 @@ module pmh_scheduler
   logic [4:0]                     completion_index;
   logic                           completion_found;
 
-  logic [NUM_SLOTS-1:0]           redirect_last;
-  logic [NUM_SLOTS-1:0]           nested_last;
-  logic [NUM_SLOTS-1:0]           main_fill_last;
-  logic [NUM_SLOTS-1:0]           nested_fill_last;
-  logic [NUM_SLOTS-1:0]           read_last;
-  logic [NUM_SLOTS-1:0]           completion_last;
+  logic [NUM_SLOTS-1:0]           redirect_above;
+  logic [NUM_SLOTS-1:0]           nested_above;
+  logic [NUM_SLOTS-1:0]           main_fill_above;
+  logic [NUM_SLOTS-1:0]           nested_fill_above;
+  logic [NUM_SLOTS-1:0]           read_above;
+  logic [NUM_SLOTS-1:0]           completion_above;
 
   logic [NUM_PORTS-1:0][1:0]      port_credit;
+  grant_t                         read_grant;
+  grant_t [NUM_CACHES-1:0]        fill_grant;
+  grant_t                         nested_lookup_grant;
+  grant_t                         redirect_grant;
+  logic [NUM_SLOTS-1:0]           root_hyp;
+  logic [31:0]                    redirect_next_above;
+  logic [31:0]                    nested_next_above;
+  logic [31:0]                    main_fill_next_above;
+  logic [31:0]                    nested_fill_next_above;
+  logic [31:0]                    read_next_above;
+  logic [31:0]                    completion_next_above;
 
   // verilator lint_off UNUSEDSIGNAL
   slot_t                          redirect_walk;
@@ -132,12 +146,12 @@ module pmh_scheduler
   end
 
   // one-hot grants select slot fields through and-or multiplexers
-  assign redirect_onehot = round_robin_grant(redirect_request, 32'(redirect_last));
-  assign nested_onehot = round_robin_grant(nested_request, 32'(nested_last));
-  assign read_onehot = round_robin_grant(read_request, 32'(read_last));
-  assign completion_onehot = round_robin_grant(completion_request, 32'(completion_last));
-  assign main_fill_onehot = round_robin_grant(main_fill_request, 32'(main_fill_last));
-  assign nested_fill_onehot = round_robin_grant(nested_fill_request, 32'(nested_fill_last));
+  assign redirect_onehot = round_robin_onehot(redirect_request, 32'(redirect_above));
+  assign nested_onehot = round_robin_onehot(nested_request, 32'(nested_above));
+  assign read_onehot = round_robin_onehot(read_request, 32'(read_above));
+  assign completion_onehot = round_robin_onehot(completion_request, 32'(completion_above));
+  assign main_fill_onehot = round_robin_onehot(main_fill_request, 32'(main_fill_above));
+  assign nested_fill_onehot = round_robin_onehot(nested_fill_request, 32'(nested_fill_above));
 
   assign redirect_index = onehot_index(redirect_onehot);
   assign nested_index = onehot_index(nested_onehot);
@@ -316,6 +330,21 @@ module pmh_scheduler
   assign completion_grant.slot = finished_ready ? results[KIND_NESTED].slot : completion_index;
   assign completion_port = finished_ready ? finished_walk.port : completion_walk.port;
 
+  // one-hot hits: the main fill arbiter's cache follows the picked slot's root, taken from the request side
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      root_hyp[s] = slots[s].root_hyp;
+    end
+  end
+
+  assign redirect_hits = redirect_ready ? redirect_onehot[NUM_SLOTS-1:0] : '0;
+  assign nested_lookup_hits = nested_ready ? nested_onehot[NUM_SLOTS-1:0] : '0;
+  assign fill_hits[KIND_GUEST] = fill_ready[KIND_GUEST] ? (main_fill_onehot[NUM_SLOTS-1:0] & ~root_hyp) : '0;
+  assign fill_hits[KIND_HYP] = fill_ready[KIND_HYP] ? (main_fill_onehot[NUM_SLOTS-1:0] & root_hyp) : '0;
+  assign fill_hits[KIND_NESTED] = fill_ready[KIND_NESTED] ? nested_fill_onehot[NUM_SLOTS-1:0] : '0;
+  assign read_hits = scheduled_ready ? read_onehot[NUM_SLOTS-1:0] : '0;
+  assign completion_hits = completion_onehot[NUM_SLOTS-1:0] | (finished_ready ? finished_onehot[NUM_SLOTS-1:0] : '0);
+
   // fill queue credits, two per port
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -347,33 +376,40 @@ module pmh_scheduler
     end
   end
 
-  // round-robin state, one-hot
+  // round-robin state: the positions above the last grant of each arbiter
+  assign redirect_next_above = positions_above(redirect_onehot);
+  assign nested_next_above = positions_above(nested_onehot);
+  assign main_fill_next_above = positions_above(main_fill_onehot);
+  assign nested_fill_next_above = positions_above(nested_fill_onehot);
+  assign read_next_above = positions_above(read_onehot);
+  assign completion_next_above = positions_above(completion_onehot);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      redirect_last <= '0;
-      nested_last <= '0;
-      main_fill_last <= '0;
-      nested_fill_last <= '0;
-      read_last <= '0;
-      completion_last <= '0;
+      redirect_above <= '0;
+      nested_above <= '0;
+      main_fill_above <= '0;
+      nested_fill_above <= '0;
+      read_above <= '0;
+      completion_above <= '0;
     end else begin
       if (redirect_grant.valid) begin
-        redirect_last <= redirect_onehot[NUM_SLOTS-1:0];
+        redirect_above <= redirect_next_above[NUM_SLOTS-1:0];
       end
       if (nested_lookup_grant.valid) begin
-        nested_last <= nested_onehot[NUM_SLOTS-1:0];
+        nested_above <= nested_next_above[NUM_SLOTS-1:0];
       end
       if (fill_grant[KIND_GUEST].valid || fill_grant[KIND_HYP].valid) begin
-        main_fill_last <= main_fill_onehot[NUM_SLOTS-1:0];
+        main_fill_above <= main_fill_next_above[NUM_SLOTS-1:0];
       end
       if (fill_grant[KIND_NESTED].valid) begin
-        nested_fill_last <= nested_fill_onehot[NUM_SLOTS-1:0];
+        nested_fill_above <= nested_fill_next_above[NUM_SLOTS-1:0];
       end
       if (read_grant.valid) begin
-        read_last <= read_onehot[NUM_SLOTS-1:0];
+        read_above <= read_next_above[NUM_SLOTS-1:0];
       end
       if (completion_found) begin
-        completion_last <= completion_onehot[NUM_SLOTS-1:0];
+        completion_above <= completion_next_above[NUM_SLOTS-1:0];
       end
     end
   end

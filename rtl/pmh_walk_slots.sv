@@ -22,11 +22,12 @@ module pmh_walk_slots
   input  logic                                check_lookup_taken,
 
   // grants
-  input  grant_t                              redirect_grant,
-  input  grant_t                              nested_lookup_grant,
-  input  grant_t [NUM_CACHES-1:0]             fill_grant,
-  input  grant_t                              read_grant,
-  input  grant_t                              completion_grant,
+  // grants of the scheduler, one bit a slot
+  input  logic [NUM_SLOTS-1:0]                redirect_hits,
+  input  logic [NUM_SLOTS-1:0]                nested_lookup_hits,
+  input  logic [NUM_CACHES-1:0][NUM_SLOTS-1:0] fill_hits,
+  input  logic [NUM_SLOTS-1:0]                read_hits,
+  input  logic [NUM_SLOTS-1:0]                completion_hits,
   input  logic                                completion_direct,
 
   // thread roots
@@ -100,6 +101,7 @@ module pmh_walk_slots
     slot_t                  next;
     logic                   slot_clock;
     logic                   slot_enable;
+    logic                   gate_reset;
     logic                   hit_new;
     logic [NUM_CACHES-1:0]  hit_result;
     logic                   hit_check;
@@ -131,18 +133,24 @@ module pmh_walk_slots
 
     assign hit_new = new_walk.valid && (new_walk.slot == 5'(s));
     assign hit_check = check.valid && (check.slot == 5'(s));
-    assign hit_redirect = redirect_grant.valid && (redirect_grant.slot == 5'(s));
-    assign hit_nested_lookup = nested_lookup_grant.valid && (nested_lookup_grant.slot == 5'(s));
-    assign hit_read = read_grant.valid && (read_grant.slot == 5'(s));
-    assign hit_completion = completion_grant.valid && (completion_grant.slot == 5'(s));
+    assign hit_redirect = redirect_hits[s];
+    assign hit_nested_lookup = nested_lookup_hits[s];
+    assign hit_read = read_hits[s];
+    assign hit_completion = completion_hits[s];
 
     for (genvar k = 0; k < NUM_CACHES; k++) begin : g_cache
       assign hit_result[k] = results[k].valid && (results[k].slot == 5'(s));
-      assign hit_fill[k] = fill_grant[k].valid && (fill_grant[k].slot == 5'(s));
+      assign hit_fill[k] = fill_hits[k][s];
     end
 
-    assign slot_enable = rst || hit_new || (|hit_result) || hit_check || hit_redirect || hit_nested_lookup
-                         || (|hit_fill) || hit_read || hit_completion;
+    // every event but a new walk arrives while the slot is busy, so the gate opens on the registered phase
+    // and on a new walk, and not on the late grants; a registered copy of the reset opens it for the reset
+    // of a slot that powered up busy
+    always_ff @(posedge clk) begin
+      gate_reset <= rst;
+    end
+
+    assign slot_enable = gate_reset || hit_new || (control.phase != PHASE_IDLE);
 
     assign main_kind = current.root_hyp ? KIND_HYP : KIND_GUEST;
     assign main_cache = hit_result[main_kind];

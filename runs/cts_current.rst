@@ -42,8 +42,32 @@ Repair
 ------
 
 On the hand-placed database the setup repair of all 4,858 endpoints had not finished its first report
-line after 55 minutes, and the run was stopped. The stage now repairs the worst 10% of the endpoints for
-total slack (``-repair_tns``, REPAIR_TNS_END_PCT), and the walk slot paths need a netlist change before any
-repair can close them.
+line after 55 minutes, and the run was stopped. The stage now repairs only the worst 10% of the endpoints
+for total slack (``-repair_tns``, REPAIR_TNS_END_PCT). On the fourth run's placement that took 75 minutes
+for 56 endpoints, resized 1,132 cells (1,081 of them to a faster Vt) and inserted 24 buffers, and ended
+worse than it began (RSZ-0062)::
 
-Not checked: hold and skew after repair, which this record leaves to the stage's reports.
+   0* |  0 |    0 |  0 | 0 |  0 | +0.0% | -624.361 | -203092.3 | -108204.7 | 562 | ...g_slot\[9\].u_slot_gate.u_icg/ENA
+final |  0 | 1132 | 24 | 0 | 13 | +0.0% | -714.452 | -214410.0 | -108068.9 | 430 | ...g_slot\[14\].u_slot_gate.u_icg/ENA
+
+The walk slot paths need a netlist change before any repair can close them. Hold repair, with the HB delay
+cells freed, inserted 4,528 cells for 5,904 endpoints.
+
+Results
+-------
+
+============================ ==================================
+figure                       fourth run's placement
+============================ ==================================
+setup WNS / TNS, slow        -544.7 ps / -79,142 ps
+setup WNS, fast              +41.4 ps
+hold WNS, slow / fast        +10.8 ps / +9.8 ps
+register insertion, slow     296 to 455 ps, mean 389 ps
+register skew, slow / fast   122.4 ps / 89.4 ps
+macro lead on the mean       32.5 to 93.2 ps slow, 22.0 to 57.3 ps fast
+design area with macros      34,375 um2 (54%)
+run time                     94 minutes, 8 threads
+============================ ==================================
+
+Not checked: these figures rest on placement estimates; the route stage reads them again on global-route
+parasitics.

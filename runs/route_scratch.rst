@@ -39,6 +39,23 @@ were beyond the default search window of 500 sites and 100 rows. The stage now l
 2000 sites and 400 rows and writes the failures to ``route_placement.rpt``, and it refuses to start the
 detailed route when hold at the fast corner is below -10 ps as well as when setup is below -30 ps.
 
+Detailed route
+--------------
+
+To reach the detailed router and the later stages, the clock tree database was routed again in a session
+without the repair (global route in 10.4 minutes, no overflow). With 8 threads the first detailed-route
+iteration grew to 26.9 GB and was killed by the kernel's out-of-memory killer at 60% (7,860 open
+violations, 57 minutes), while other jobs on the machine held about 15 GB. With 4 threads it grew just as
+fast (21 GB at 20%, 27.6 GB at 80% after 49 minutes): the router's memory follows the routed design, not
+the thread count. That run was stopped so that the final stage could be tried on a database routed with
+only the first iterations, restarted from the saved global route with 6 threads. Its first iteration took
+59 minutes and peaked at 29.3 GB, leaving 12,303 violations on 803,063 um of wire::
+
+   M2 110370 um   M3 201610 um   M4 149064 um   M5 114436 um   M6 203292 um   M7 24288 um   vias 738384
+
+M7 carries 3% of the length: the router keeps the long horizontal runs on M6 and the vertical ones on M3
+and M5.
+
 ============================ ============================ ============================
 figure                       first run                    second run
 ============================ ============================ ============================
