@@ -141,8 +141,12 @@ cases the design already answered. The last column names the bench run or flow r
      - serious
      - The core copies the staging registers in the cycle in which it takes the command, staging and
        ``COMMAND`` writes are refused while ``busy`` is set, and the synchronizers behind ``busy`` reset to 1.
-       The bench does not yet reset the APB domain during a context transfer.
-     - apb_reset
+       The directed test then showed ``busy`` falling two cycles after the reset while a load taken before it
+       was still draining, because the APB reset had dropped the request that the acknowledge answers. The
+       core now reports its own busy state from the edge it takes until it is idle again, through a third
+       synchronizer that resets to 1, and ``busy`` includes it.
+     - apb_reset (loads cut by an APB reset 1, 3 and 6 ``pclk`` edges after the ``COMMAND`` write, with
+       the core idle and with a walk held in the drain)
    * - 19
      - A core reset of minimum length can fall between two ``pclk`` edges. The APB side misses it and holds
        its request, and the core, which takes only an edge seen after its reset, never acknowledges.

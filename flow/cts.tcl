@@ -81,6 +81,10 @@ proc local_arrival {x y reach registers} {
     }
   }
   if {!$count} {
+    # a macro in a corner can have its nearest registers beyond the first reach
+    if {$reach < 4 * $::local_reach} {
+      return [local_arrival $x $y [expr {2 * $reach}] $registers]
+    }
     error "no register within [expr {$reach / $::units}] um of ([expr {$x / $::units}], [expr {$y / $::units}])"
   }
   return [expr {$sum / $count}]
@@ -138,13 +142,13 @@ proc fit_line {samples model} {
 # met without delay chains, and the read stage gets that time
 set reach $::env(MACRO_TAP_REACH_UM)
 # registers within 60 um give the local arrival
-set local_reach [expr {60 * $::units}]
+set ::local_reach [expr {60 * $::units}]
 set tap_master [[ord::get_db] findMaster $::env(MACRO_TAP_BUFFER)]
 set index 0
 foreach inst $macros {
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found x y
-  set target [expr {[local_arrival $x $y $local_reach $registers] - $::env(MACRO_CLOCK_LEAD_PS)}]
+  set target [expr {[local_arrival $x $y $::local_reach $registers] - $::env(MACRO_CLOCK_LEAD_PS)}]
   set buffer [odb::dbInst_create $block $tap_master macro_clock_tap_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK

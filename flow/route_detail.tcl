@@ -19,7 +19,7 @@ if {$setup < $::env(ROUTE_SETUP_LIMIT_PS) || $hold < $::env(ROUTE_HOLD_LIMIT_PS)
 check_antennas
 repair_antennas -iterations 3
 
-detailed_route -output_drc $::env(FLOW_BUILD)/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(FLOW_BUILD)/route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route: $violations violations"
 # a restart point for an ECO on the routed database, written before the check

@@ -92,6 +92,8 @@ module pmh
   logic                                 command_request_sync;
   logic                                 command_ack;
   logic                                 command_ack_sync;
+  logic                                 command_busy;
+  logic                                 command_busy_sync;
   logic                                 core_armed;
   logic                                 core_ready_sync;
   logic [15:0]                          counter_hold;
@@ -285,6 +287,7 @@ module pmh
     .command_index     (command_index),
     .command_request   (command_request),
     .command_ack       (command_ack_sync),
+    .core_busy         (command_busy_sync),
     .core_ready        (core_ready_sync),
     .counter_value     (counter_hold)
   );
@@ -314,6 +317,16 @@ module pmh
 
   pmh_sync #(
     .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_busy_sync (
+    .clk (pclk),
+    .rst (apb_rst),
+    .d   (command_busy),
+    .q   (command_busy_sync)
+  );
+
+  pmh_sync #(
+    .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_core_ready_sync (
     .clk (pclk),
@@ -329,6 +342,7 @@ module pmh
     .scan_en            (scan_en),
     .command_request    (command_request_sync),
     .command_ack        (command_ack),
+    .command_busy       (command_busy),
     .core_armed         (core_armed),
     .command_op         (command_op),
     .command_index      (command_index),

@@ -19,6 +19,7 @@ module pmh_apb (
   output logic [2:0]  command_index,
   output logic        command_request,
   input  logic        command_ack,
+  input  logic        core_busy,
   input  logic        core_ready,
   input  logic [15:0] counter_value
 );
@@ -59,7 +60,7 @@ module pmh_apb (
   logic [31:0] read_data;
 
   assign access = apb_psel & apb_penable & ~rst;
-  assign busy = command_request | command_ack;
+  assign busy = command_request | command_ack | core_busy;
 
   // address decode
   always_comb begin

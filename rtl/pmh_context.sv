@@ -8,6 +8,7 @@ module pmh_context
   // command handshake, core side
   input  logic                                command_request,
   output logic                                command_ack,
+  output logic                                command_busy,
   output logic                                core_armed,
   input  logic [3:0]                          command_op,
   input  logic [2:0]                          command_index,
@@ -134,6 +135,16 @@ module pmh_context
       command_ack <= 1'b0;
     end else begin
       command_ack <= (state == COMMAND_ACK) && command_request;
+    end
+  end
+
+  // busy from the edge taken to the return to idle, so that the APB side refuses staging writes and
+  // commands while a load taken before an APB reset is still draining
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_busy <= 1'b0;
+    end else begin
+      command_busy <= request_edge || (state != COMMAND_IDLE);
     end
   end
 

@@ -211,6 +211,8 @@ module pmh_tb;
   int          extra_count;
   bit          extra_done [8192];
   longint      extra_accept_cycle [8192];
+  bit          extra_any_result [8192];
+  logic [95:0] extra_fill [8192];
   int          round_robin;
 
   // fill sinks
@@ -276,6 +278,10 @@ module pmh_tb;
   // staging register values known to be held, so that a context load writes only what differs
   logic [31:0] staged_value [11];
   bit          staged_known [11];
+
+  // context load cut by an apb reset, between two whole contexts of the case
+  logic [255:0] candidate_line [2];
+  int          candidate_probe [2][4];
 
   longint      cycle;
   longint      last_progress;
@@ -545,6 +551,8 @@ module pmh_tb;
     for (int i = 0; i < 8192; i++) begin
       extra_done[i] = 1'b0;
       extra_accept_cycle[i] = 0;
+      extra_any_result[i] = 1'b0;
+      extra_fill[i] = '0;
     end
     for (int p = 0; p < 4; p++) begin
       offering[p] = 1'b0;
@@ -660,7 +668,8 @@ module pmh_tb;
       return;
     end
     request = pending_request[p][tag];
-    if (word !== request.expect_word) begin
+    if (request.extra >= 0) extra_fill[request.extra] = word;
+    if (word !== request.expect_word && !(request.extra >= 0 && extra_any_result[request.extra])) begin
       note_error($sformatf("port %0d tag %0d line %0d request %h: fill %h, expected %h (differs in %h)",
                            p, tag, request.line + 1, request.word, word, request.expect_word,
                            word ^ request.expect_word));
@@ -1120,18 +1129,25 @@ module pmh_tb;
     staged_known[r] = 1'b1;
   endtask
 
+  // staging register r sits at address 4r
+  function automatic logic [31:0] staging_value(input logic [255:0] line, input int r);
+    case (r)
+      0: return line[239:208];
+      1: return {24'h0, line[247:240]};
+      2: return line[199:168];
+      3: return {24'h0, line[207:200]};
+      4: return line[159:128];
+      5: return {24'h0, line[167:160]};
+      6: return line[114:83];
+      7: return {19'h0, line[127:115]};
+      8: return line[69:38];
+      9: return {19'h0, line[82:70]};
+      default: return {29'h0, line[250:248]};
+    endcase
+  endfunction
+
   task automatic write_staging_line(input logic [255:0] line);
-    write_stage(STAGE_GUEST_LO, line[239:208]);
-    write_stage(STAGE_GUEST_HI, {24'h0, line[247:240]});
-    write_stage(STAGE_HYP_LO, line[199:168]);
-    write_stage(STAGE_HYP_HI, {24'h0, line[207:200]});
-    write_stage(STAGE_NESTED_LO, line[159:128]);
-    write_stage(STAGE_NESTED_HI, {24'h0, line[167:160]});
-    write_stage(STAGE_BASE_LO, line[114:83]);
-    write_stage(STAGE_BASE_HI, {19'h0, line[127:115]});
-    write_stage(STAGE_LIMIT_LO, line[69:38]);
-    write_stage(STAGE_LIMIT_HI, {19'h0, line[82:70]});
-    write_stage(STAGE_MODE, {29'h0, line[250:248]});
+    for (int r = 0; r < 11; r++) write_stage(12'(4 * r), staging_value(line, r));
   endtask
 
   task automatic write_staging(input int t);
@@ -1420,6 +1436,203 @@ module pmh_tb;
     if (load_barrier >= 0 && released_barrier == load_barrier && !load_done) load_in_traffic();
   endtask
 
+  // context load cut by an apb reset
+
+  // a context is probed at four fault-free translations of the thread that owns it in the case, each at
+  // its own page
+  task automatic choose_probe_lines(input int candidate, input int owner);
+    int count;
+    count = 0;
+    for (int i = 0; i < line_total && count < 4; i++) begin
+      bit repeated;
+      repeated = 1'b0;
+      for (int k = 0; k < count; k++) repeated |= request_line[candidate_probe[candidate][k]][56:12] == request_line[i][56:12];
+      if (int'(request_line[i][59:57]) == owner && request_line[i][73:71] == 3'd0 && expected_line[i][15:12] == 4'd0
+          && !repeated) begin
+        candidate_probe[candidate][count] = i;
+        count += 1;
+      end
+    end
+    if (count < 4) fail($sformatf("case %s has too few fault-free translations of thread %0d to probe a context", case_name, owner));
+  endtask
+
+  // the probed thread translates the probe addresses of both candidates, and a candidate is named only when
+  // all of its own probes give the result that its owner gets in the case
+  task automatic probe_context(input int thread, output int held);
+    int id [2][4];
+    logic [95:0] expect_word [2][4];
+    bit match [2];
+    int port;
+    int tag;
+    port = thread / 2;
+    tag = 255;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        int line;
+        logic [95:0] word;
+        line = candidate_probe[c][k];
+        while (tag_used[port][tag] || pending[port][tag]) tag -= 1;
+        word = request_line[line][95:0];
+        word[59:57] = 3'(thread);
+        word[70:63] = 8'(tag);
+        expect_word[c][k] = expected_line[line][95:0];
+        expect_word[c][k][7:0] = 8'(tag);
+        expect_word[c][k][10:8] = 3'(thread);
+        queue_extra(port, word, expect_word[c][k], -1, 1'b0, id[c][k]);
+        extra_any_result[id[c][k]] = 1'b1;
+        tag -= 1;
+      end
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      match[c] = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        wait_extra(id[c][k]);
+        match[c] &= extra_fill[id[c][k]] === expect_word[c][k];
+      end
+    end
+    if (match[0] && match[1]) fail("the probes do not tell the two candidate contexts apart");
+    held = match[0] ? 0 : match[1] ? 1 : -1;
+    if (held < 0) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          $display("thread %0d probe at line %0d of candidate %0d: fill %h, expected %h", thread,
+                   candidate_probe[c][k] + 1, c, extra_fill[id[c][k]], expect_word[c][k]);
+        end
+      end
+    end
+  endtask
+
+  // a transfer cut by an apb reset takes effect whole or not at all, and only a transfer that the core
+  // took before the reset may complete after it
+  task automatic load_cut_by_apb_reset(input int thread, input int delay, input bit hold_walk, inout int held);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [255:0] stray;
+    bit refused [11];
+    int refused_count;
+    int target;
+    int walk;
+    int outcome;
+    bit taken;
+    logic [31:0] judged_status;
+    longint judged_cycle;
+    string held_name;
+    string core_state;
+
+    target = 1 - held;
+    wait_core_ready();
+    write_staging_line(candidate_line[target]);
+
+    // a walk of another thread held at the memory keeps the load waiting at the core
+    if (hold_walk) begin
+      int line;
+      line = -1;
+      for (int i = 0; i < line_total && line < 0; i++) begin
+        if (int'(request_line[i][59:57]) != thread && request_line[i][73:71] == 3'd0 && expected_line[i][15:12] == 4'd0)
+          line = i;
+      end
+      queue_extra(line_port(line), request_line[line][95:0], expected_line[line][95:0], -1, 1'b0, walk);
+      wait_for_walk("the context load cut by an APB reset");
+      memory_freeze = 1'b1;
+    end
+
+    // presetn is first sampled low at the delay-th pclk edge after the command
+    apb_write(COMMAND, {25'h0, 3'(thread), OP_LOAD_CONTEXT});
+    repeat (delay - 1) @(negedge pclk);
+    presetn = 1'b0;
+    repeat (10) @(negedge pclk);
+    presetn = 1'b1;
+    @(posedge pclk);
+    @(posedge pclk);
+
+    // software writes the complement of the new context, with valid clear, from the first access after the reset
+    stray = ~candidate_line[target];
+    stray[255:248] = 8'h0;
+    refused_count = 0;
+    for (int r = 0; r < 11; r++) begin
+      apb_transfer(1'b1, 12'(4 * r), staging_value(stray, r), unused, refused[r]);
+      refused_count += refused[r];
+    end
+    apb_read(STATUS, judged_status);
+    judged_cycle = cycle;
+    if (hold_walk && (extra_done[walk] || memory_reads.size() == 0)) fail("the held walk ended before the load was judged");
+    if (!refused[0]) note_error("a staging write in the first access after an APB reset was accepted while busy reads 1");
+    if (judged_status[2]) note_error("STATUS lost set after an APB reset alone");
+    taken = hold_walk && judged_status[0];
+    if (taken && refused_count != 11)
+      note_error($sformatf("%0d staging writes accepted while the load taken before the APB reset waits", 11 - refused_count));
+    for (int r = 0; r < 11; r++) begin
+      logic [31:0] expected;
+      expected = staging_value(refused[r] ? candidate_line[target] : stray, r);
+      apb_read(12'(4 * r), data);
+      if (data != expected)
+        note_error($sformatf("staging register %h reads %h after a write with pslverr %0d, expected %h", 4 * r, data,
+                             refused[r], expected));
+      staged_known[r] = 1'b0;
+    end
+
+    memory_freeze = 1'b0;
+    if (hold_walk) wait_extra(walk);
+    wait_not_busy(status);
+    if (status[2]) note_error("STATUS lost set after a context load cut by an APB reset");
+    probe_context(thread, outcome);
+    if (outcome < 0)
+      note_error($sformatf("thread %0d holds neither the old nor the new context whole after an APB reset from pclk edge %0d",
+                           thread, delay));
+    else if (taken && outcome != target)
+      note_error($sformatf("thread %0d kept its old context, though STATUS read %h at cycle %0d after the APB reset",
+                           thread, judged_status, judged_cycle));
+    else if (hold_walk && !taken && outcome != held)
+      note_error($sformatf("thread %0d took the new context, though STATUS read %h at cycle %0d with the walk held (%0d staging writes accepted)",
+                           thread, judged_status, judged_cycle, 11 - refused_count));
+    held_name = outcome == target ? "new" : outcome == held ? "old" : "mixed";
+    core_state = hold_walk ? "behind a held walk" : "with the core idle";
+    $display("cycle %0d: APB reset from pclk edge %0d after the load of thread %0d %s, %0d of 11 staging writes refused, %s context",
+             cycle, delay, thread, core_state, refused_count, held_name);
+    if (outcome >= 0) held = outcome;
+  endtask
+
+  task automatic load_and_probe(input int thread, input int candidate);
+    logic [31:0] status;
+    int outcome;
+    wait_core_ready();
+    write_staging_line(candidate_line[candidate]);
+    apb_write(COMMAND, {25'h0, 3'(thread), OP_LOAD_CONTEXT});
+    wait_not_busy(status);
+    if (status[2]) note_error("STATUS lost set after a context load");
+    probe_context(thread, outcome);
+    if (outcome < 0) note_error($sformatf("a context load after the APB resets left thread %0d with a mixed context", thread));
+    else if (outcome != candidate) note_error($sformatf("a context load after the APB resets left thread %0d unchanged", thread));
+  endtask
+
+  // thread 0 is loaded with the context of thread 1 and back, each load cut by an apb reset at another
+  // point, with the core idle or waiting for a held walk, and then loaded without a reset
+  task automatic apb_reset_during_loads();
+    int thread;
+    int held;
+    int delay [3];
+    thread = 0;
+    candidate_line[0] = context_line[0];
+    candidate_line[1] = context_line[1];
+    if (candidate_line[0][247:128] == candidate_line[1][247:128]) fail("threads 0 and 1 of the case share their roots");
+    choose_probe_lines(0, 0);
+    choose_probe_lines(1, 1);
+    traffic_on = 1'b0;
+    held = 0;
+    delay = '{1, 3, 6};
+    foreach (delay[i]) begin
+      load_cut_by_apb_reset(thread, delay[i], 1'b0, held);
+      load_cut_by_apb_reset(thread, delay[i], 1'b1, held);
+    end
+    context_line[thread] = candidate_line[held];
+    load_and_probe(thread, 1 - held);
+    if (held == 0) load_and_probe(thread, 0);
+    context_line[thread] = candidate_line[0];
+    $display("cycle %0d: thread %0d reloaded after the APB resets", cycle, thread);
+  endtask
+
   function automatic int last_valid_thread();
     for (int t = 7; t >= 0; t--) if (context_mode(t)[0]) return t;
     return -1;
@@ -1671,6 +1884,7 @@ module pmh_tb;
     if (value != 0) note_error($sformatf("guest parity counter %0d after the APB reset", value));
     if (lines_done == line_total) note_error("traffic ended before the APB reset was over, so it was not mid-traffic");
     wait_all_done();
+    apb_reset_during_loads();
   endtask
 
   // end of run checks
