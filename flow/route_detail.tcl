@@ -1,5 +1,7 @@
 source flow/load.tcl
 source flow/backend.tcl
+# the router's memory follows the design, not the thread count, so it takes every core it is given
+set_thread_count $::env(DETAIL_ROUTE_THREADS)
 load_corners 6_1_global.odb
 set ::clock_tree_built 1
 read_constraints flow/pmh_func.sdc

@@ -9,11 +9,12 @@ place_4,clean make run on changed RTL; own ABC script,detailed placement,-423.5,
 cts_manual,"first current netlist (placed by hand, 4_place_manual); macro taps within 15 ps after 3 passes; worst path a slot clock gate's enable (gate clocked 230 ps ahead of its registers); setup repair of 4858 endpoints unfinished after 55 min; stopped",cts,-373.4,-404879.6,-93.3,,,,,
 place_5,registered tile fills; own ABC script; make place at 6 threads,detailed placement,-220.3,-23826,5.6,,,33318,65141,runs/place_5.rst
 place_6,clean make run on changed RTL; fanout bound 24,detailed placement,-467.3,-82168,7.4,0.10,,33402,65597,runs/place_6.rst
-route_scratch_3,detailed route,,,,0,,,"earlier netlist, no repair after global route, 8 threads: killed by the kernel's out-of-memory killer at 26.9 GB, 60% through the first detailed-route iteration (7860 open violations), 57 min"
+route_scratch_3,"earlier netlist, no repair after global route, 8 threads","detailed route (killed by the out-of-memory killer at 26.9 GB, 60% of the first iteration)",,,,0,7860,,,runs/route_scratch.rst
 place_7,place_6 RTL and flow from a clean clone (make ci),detailed placement,-150.0,-21517,5.8,,,33467,65597,runs/place_7.rst
 place_8,place_6 netlist; timing-driven repairs in global placement virtual,detailed placement,-1211.1,-1243190,7.9,0.10,,33405,65597,runs/place_8.rst
-cts_run4,cts,-544.7,-79142.0,9.8,,,34375,"placement of the fourth synthesis run; 854 tree buffers; macros lead 33-93 ps slow; setup repair of the worst 10% made WNS worse (-624 to -714 ps before legalization); 4,528 hold buffers; register skew 122 ps slow; 94 min"
-route_scratch_4,detailed route,,,,0,10432,,"earlier netlist, no repair, 4 threads: 27.6 GB and 10,432 open violations at 80% of the first iteration after 49 min; stopped"
-route_run4,global route,-1376.2,-306095.8,-69.5,0,,,"placement of the fourth synthesis run: pin access 8.8 min and global route 13.7 min without overflow; on route parasitics one walk slot net reads 15.5 ns of slew at 1.4 fF and repair_design leaves it; stopped before timing repair (limit -400 ps)"
-route_scratch_5,detailed route,,,,0,12303,,"earlier netlist, from the saved global route, 6 threads: first iteration 59 min, peak 29.3 GB, 12,303 violations, 803,063 um of wire"
+cts_run4,place_6 RTL (fourth synthesis run),cts,-544.7,-79142.0,9.8,,,34375,,runs/cts_current.rst
+route_scratch_4,"earlier netlist, no repair, 4 threads","detailed route (stopped at 80% of the first iteration, 27.6 GB)",,,,0,10432,,,runs/route_scratch.rst
+route_run4,place_6 RTL (fourth synthesis run),global route (stopped at the repair limit),-1376.2,-306095.8,-69.5,0,,,,runs/route_current.rst
+route_scratch_5,"earlier netlist, from the saved global route, 6 threads","detailed route (first iteration, 59 min, 29.3 GB)",,,,0,12303,,,runs/route_scratch.rst
 place_9,one-hot grants; phase-gated slot control; setup repair after placement,detailed placement,-57.2,-177.6,5.4,,,33199,65351,runs/place_9.rst
+place_10,place_9 RTL with the core busy flag,detailed placement,-11.1,-12.1,7.0,,,33193,65420,runs/place_10.rst
