@@ -18,23 +18,22 @@ macros green, the slot fence orange, other cells blue, the sensor keep-out red.
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
-| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS -150 ps and -467 ps in two placements of the same RTL and flow, ideal clocks; the spread comes from weak repeaters that are not resized before the clock tree | runs/place_7.rst, runs/place_6.rst | open |
-| hold at FF with 10 ps uncertainty | not measured on the current netlist (no clock tree yet) | none | open |
+| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | placed setup WNS -11.1 ps, TNS -12.1 ps with ideal clocks, within 5% of the period; no extracted timing of the frozen RTL yet | runs/place_10.rst | open until routed |
+| hold at FF with 10 ps uncertainty | not measured on the frozen RTL (clock tree under work) | none | open |
 | request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` under `signoff run --only bench` | met |
 | restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles | bench run `latency` | met |
 | one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` | met |
-| starting utilization 50% | 50.0% of a 437.2 x 145.8 um core (3.00:1) | scripts/check_floorplan.py on the place_6 database | met |
-| SLVT at most 35% of cells | 2.7% after synthesis | runs/place_6.rst | met at synthesis |
+| starting utilization 50% | 50.0% of a 436.5 x 145.5 um core (3.00:1) | scripts/check_floorplan.py on the place_9 database; runs/rtl_freeze.rst | met |
+| SLVT at most 35% of cells | 7.7% after synthesis | runs/place_10.rst | met at synthesis |
 | sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside | scripts/check_floorplan.py | met at placement |
 | M1-M7 signal, M8-M9 power only | flow settings and placed database | scripts/check_floorplan.py | met at placement |
-| static IR drop at most 3% per rail | not computed (no routed database) | none | open |
-| about 50,000 cells | 65,597 synthesized cells with 16 walk slots | runs/place_6.rst | over the estimate |
-| port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs; early run fails on delays the specification does not budget in the other mode | `signoff run --early` | open |
+| static IR drop at most 3% per rail | not computed (no routed database of the frozen RTL) | none | open |
+| about 50,000 cells | 65,420 synthesized cells with 16 walk slots | runs/place_10.rst | over the estimate |
+| port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes; the locked limits budget the west and east ports in mode func only and the scan ports in mode shift only, so the early run's sdc items fail (listed in `signoff/pending`) | `signoff run --early` | open |
 
-Every check of `signoff run signoff/pmh.toml` that needs a routed database is open, and so is placed
-timing; `signoff/pending` gives each one. On the RTL, lock, design, bench and coverage pass, and the
-bench catches 27 of 30 mutants over all modules and 19 of 20 in control logic.
-Figures that rest on the fakeram abstracts and their typical-only timing are estimates.
+The RTL is frozen (runs/rtl_freeze.rst). Every check of `signoff run signoff/pmh.toml` that needs a
+routed database is open; `signoff/pending` gives each one. On the RTL, lock, design, bench, coverage and
+mutants pass. Figures that rest on the fakeram abstracts and their typical-only timing are estimates.
 
 ## Layout of the repository
 
@@ -66,4 +65,6 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off function group on the RTL (lock, design, bench, coverage, mutants), the model's
 tests and a regeneration check of the cases, the four-state reset check and its check on a bad copy,
 and the flow through placement with `scripts/check_floorplan.py` and `signoff run --early` on the placed
-database. `make signoff` builds every stage to GDS and runs the whole sign-off.
+database. `make signoff` builds every stage to GDS, runs the own checks on the final database and netlist
+(scan shift simulation of every chain, clock skew and insertion report, bus report, four-state reset
+check, each with its run on a bad input) and then the whole sign-off.
