@@ -19,3 +19,4 @@ route_scratch_5,"earlier netlist, from the saved global route, 6 threads","detai
 place_9,one-hot grants; phase-gated slot control; setup repair after placement,detailed placement,-57.2,-177.6,5.4,,,33199,65351,runs/place_9.rst
 place_10,place_9 RTL with the core busy flag,detailed placement,-11.1,-12.1,7.0,,,33193,65420,runs/place_10.rst
 cts_9,place_9,cts,10.1,0.0,9.3,,,34424,,runs/cts_9.rst
+cts_10,place_10 (frozen RTL),cts,0.1,0.0,8.3,,,34443,,runs/cts_10.rst

@@ -1,0 +1,42 @@
+Routing of the place_9 database
+===============================
+
+The routing stages ran on the clock tree database of run cts_9 in a work tree at the place_9 RTL, with
+the committed flow: ``make gds FLOW_BUILD=build/place_9 THREADS=8``.
+
+Global route
+------------
+
+Pin access took 11.2 minutes and the global route 10.2 minutes (layer adjustments 0.50 on M2, 0.35 on M3
+and 0.10 above), with no overflow after the extra iterations::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              730563        240579           32.93%             0 /  0 /  0
+   M3             1210728        424206           35.04%             0 /  0 /  0
+   M4             1266514        370708           29.27%             0 /  0 /  0
+   M5             1525286        320889           21.04%             0 /  0 /  0
+   M6             1367644        441535           32.28%             0 /  0 /  0
+   M7             1478088         66087            4.47%             0 /  0 /  0
+   Total          7578823       1864004           24.59%             0 /  0 /  0
+
+The global route is 1.28 m long. On its parasitics the slow corner lost 372 ps against the tree's estimate:
+
+============================ ==================== ====================
+step                         setup WNS / TNS slow hold WNS fast
+============================ ==================== ====================
+after the tree (cts_9)       +10.1 ps / 0         +9.3 ps
+global-route parasitics      -362.0 / -59,263 ps  -67.3 ps
+after repair_design          -234.0 / -49,292 ps  -67.3 ps
+after setup and hold repair  -153.2 / -9,946 ps   +4.0 ps
+============================ ==================== ====================
+
+The worst path runs inside the guest tile, from a directory-set decode register through the wide valid
+and compare logic into the result register. Its slow steps are a scan flop's output and an AND4x1 on long
+nets (197 ps and 226 ps): the global route leaves long nets on M2 to M4, whose resistance in ASAP7 is high,
+while M7 carries 4.5% of its capacity. Setup repair of the worst 10% of the endpoints resized 802 cells
+(659 by threshold voltage), added 46 buffers and cloned one gate, and stopped at -154 ps (RSZ-0062). Hold
+repair added 457 buffers. The stage took 79 minutes.
+
+The detailed-route stage refuses to start below ROUTE_SETUP_LIMIT_PS (-30 ps). For this first pass to
+GDS it ran with ``ROUTE_SETUP_LIMIT_PS=-400`` on the make command line, on the expectation that extracted
+parasitics read better than the global route's estimate.
