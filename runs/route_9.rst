@@ -40,3 +40,27 @@ repair added 457 buffers. The stage took 79 minutes.
 The detailed-route stage refuses to start below ROUTE_SETUP_LIMIT_PS (-30 ps). For this first pass to
 GDS it ran with ``ROUTE_SETUP_LIMIT_PS=-400`` on the make command line, on the expectation that extracted
 parasitics read better than the global route's estimate.
+
+Detailed route
+--------------
+
+The first detailed route ran with 14 threads and the stage's default of up to 64 iterations. Pin access
+and the first iteration took 43 minutes and peaked at 38.7 GB, leaving 46,532 violations on 1.08 m of
+wire::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    703      0    617      0     94      0     54      0
+   EOL                  0      0   2588      0    476      0    478      0     56      0     17      0      2
+   Metal Spacing      941      0    952      0   2016      0   1205      0    258      0     83      0      3
+   Recheck             20      0   4760      0   3589      0   1208      0    396      0    145      0     32
+   Short                0      2   2756    128    833     41   1318     64    524     20    280     12     40
+   eolKeepOut           0      0  15651      0   1565      0   2215      0    294      0     90      0      6
+
+   M2 129474 um   M3 258398 um   M4 224874 um   M5 179272 um   M6 252591 um   M7 39990 um   vias 1179023
+
+Most violations are end-of-line keep-outs and shorts on M2, where the pins of the dense cell rows are
+reached. The second iteration ran at about 45 minutes for the whole die and grew to 41.5 GB, 3 GB short of
+the machine's memory, and was stopped at 40% (36,598 violations). To reach a routed database, a GDS and a
+whole sign-off run in this pass, the stage was run again with one iteration (``DETAIL_ROUTE_END_ITER=1``)
+and the violation limit lifted (``ROUTE_MAX_VIOLATIONS=100000``), so the database carries the first
+iteration's violations.
