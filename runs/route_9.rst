@@ -61,6 +61,6 @@ wire::
 Most violations are end-of-line keep-outs and shorts on M2, where the pins of the dense cell rows are
 reached. The second iteration ran at about 45 minutes for the whole die and grew to 41.5 GB, 3 GB short of
 the machine's memory, and was stopped at 40% (36,598 violations). To reach a routed database, a GDS and a
-whole sign-off run in this pass, the stage was run again with one iteration (``DETAIL_ROUTE_END_ITER=1``)
-and the violation limit lifted (``ROUTE_MAX_VIOLATIONS=100000``), so the database carries the first
-iteration's violations.
+whole sign-off run in this pass, the stage was run again with ``DETAIL_ROUTE_END_ITER=1`` and the violation
+limit lifted (``ROUTE_MAX_VIOLATIONS=100000``). The router counts that setting from iteration 0, so it ran
+two iterations, and the database carries the violations that the second one leaves.

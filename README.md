@@ -18,8 +18,8 @@ macros green, the slot fence orange, other cells blue, the sensor keep-out red.
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
-| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | placed setup WNS -11.1 ps, TNS -12.1 ps with ideal clocks, within 5% of the period; no extracted timing of the frozen RTL yet | runs/place_10.rst | open until routed |
-| hold at FF with 10 ps uncertainty | not measured on the frozen RTL (clock tree under work) | none | open |
+| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | frozen RTL: placed setup WNS -11.1 ps with ideal clocks, +0.1 ps after the clock tree and repair; place_9 RTL: -153 ps on global-route parasitics after repair; no extracted timing yet | runs/place_10.rst, runs/cts_10.rst, runs/route_9.rst | open |
+| hold at FF with 10 ps uncertainty | +8.3 ps after the clock tree on the frozen RTL (placement parasitics); +4.0 ps on global-route parasitics of place_9 | runs/cts_10.rst, runs/route_9.rst | open until extracted |
 | request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` under `signoff run --only bench` | met |
 | restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles | bench run `latency` | met |
 | one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` | met |
@@ -31,8 +31,10 @@ macros green, the slot fence orange, other cells blue, the sensor keep-out red.
 | about 50,000 cells | 65,420 synthesized cells with 16 walk slots | runs/place_10.rst | over the estimate |
 | port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes; the locked limits budget the west and east ports in mode func only and the scan ports in mode shift only, so the early run's sdc items fail (listed in `signoff/pending`) | `signoff run --early` | open |
 
-The RTL is frozen (runs/rtl_freeze.rst). Every check of `signoff run signoff/pmh.toml` that needs a
-routed database is open; `signoff/pending` gives each one. On the RTL, lock, design, bench, coverage and
+The RTL is frozen (runs/rtl_freeze.rst). The place_9 database, one RTL change before the freeze, has been
+routed globally without overflow; its detailed route leaves tens of thousands of violations after two
+iterations (runs/route_9.rst). Every check of `signoff run signoff/pmh.toml` that needs a routed database
+is open; `signoff/pending` gives each one. On the RTL, lock, design, bench, coverage and
 mutants pass. Figures that rest on the fakeram abstracts and their typical-only timing are estimates.
 
 ## Layout of the repository
