@@ -64,3 +64,7 @@ the machine's memory, and was stopped at 40% (36,598 violations). To reach a rou
 whole sign-off run in this pass, the stage was run again with ``DETAIL_ROUTE_END_ITER=1`` and the violation
 limit lifted (``ROUTE_MAX_VIOLATIONS=100000``). The router counts that setting from iteration 0, so it ran
 two iterations, and the database carries the violations that the second one leaves.
+
+A global route with ``-resistance_aware -critical_nets_percentage 10``, meant to lift the long nets off
+M2 to M4, was started on the same clock tree database with 2 threads and stopped during pin access, to
+leave the machine's memory to the detailed route. It gave no result.
