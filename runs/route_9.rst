@@ -68,3 +68,13 @@ two iterations, and the database carries the violations that the second one leav
 A global route with ``-resistance_aware -critical_nets_percentage 10``, meant to lift the long nets off
 M2 to M4, was started on the same clock tree database with 2 threads and stopped during pin access, to
 leave the machine's memory to the detailed route. It gave no result.
+
+Second pass and fill
+--------------------
+
+With ``DETAIL_ROUTE_END_ITER=1`` the router ran two iterations in 100 minutes and left 12,344 violations
+(11,734 at the end of the second iteration's search). The stage then stopped in ``filler_placement`` with
+``DPL-0050 No fillers found for RVTN``: the repairs had placed RVT and SLVT cells, whose rows need fill of
+their own threshold voltage, and FILL_CELLS held only the LVT fillers. FILL_CELLS now names the fillers
+of all three. This run was finished from its restart database ``6_2_detail.odb`` by the stage's own fill
+and save commands with the new list, followed by the final stage and the GDS stream as make runs them.
