@@ -78,3 +78,12 @@ With ``DETAIL_ROUTE_END_ITER=1`` the router ran two iterations in 100 minutes an
 their own threshold voltage, and FILL_CELLS held only the LVT fillers. FILL_CELLS now names the fillers
 of all three. This run was finished from its restart database ``6_2_detail.odb`` by the stage's own fill
 and save commands with the new list, followed by the final stage and the GDS stream as make runs them.
+
+Final stage
+-----------
+
+The final stage extracted the routed database with the platform's rules and read the parasitics at both
+corners: setup WNS -203.4 ps and TNS -27,254 ps at the slow corner, hold WNS -10.8 ps at the fast corner
+(+7.6 ps at the slow one). The open nets that the violations leave show as slews of up to 41 ns on a few
+pins. Routed wire (from the final report): M2 127 mm, M3 257 mm, M4 225 mm, M5 179 mm, M6 253 mm, M7 40
+mm. The fill stage placed 826,996 filler cells. The GDS was streamed with the platform's layer map.

@@ -9,10 +9,11 @@ hold directory and upper-level entries. The block is one flat level, `pmh`, in A
 The block is **not signed off**. The state of each target is in the table below, and every open item is
 listed in `signoff/pending`.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture is the placed database of run place_5 (runs/place_5.rst), drawn by `scripts/layout_picture.py`:
-macros green, the slot fence orange, other cells blue, the sensor keep-out red.
+The picture is the GDS of run route_9 (runs/route_9.rst), a first detailed route that still carries
+routing violations, drawn by `scripts/gds_picture.py` (`make layout-picture`): M2 blue, M3 green, M4
+orange, M5 red, M6 purple and M7 dark grey. The macros are the regions crossed only by the power straps.
 
 ## Targets and results
 
