@@ -114,6 +114,22 @@ def net_of(term, name):
     return net
 
 
+# the synthesized tie of a scan output, and any buffer on it, lose their load when the port moves to the chain;
+# left in place they would drive a net of the port's name, which a written netlist shows as a second driver
+def remove_unloaded(net):
+    while net is not None and not net.getBTerms() and not any(term.isInputSignal() for term in net.getITerms()):
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        odb.dbNet_destroy(net)
+        net = None
+        for driver in drivers:
+            inst = driver.getInst()
+            if not inst.getMaster().getName().startswith(("BUF", "TIE")):
+                continue
+            inputs = [term.getNet() for term in inst.getITerms() if term.isInputSignal() and term.getNet() is not None]
+            odb.dbInst_destroy(inst)
+            net = inputs[0] if inputs else None
+
+
 report = open(output("scan_chains.txt"), "w")
 for index, chain in enumerate(chains):
     scan_in = port_net(f"scan_in[{index}]")
@@ -125,15 +141,15 @@ for index, chain in enumerate(chains):
         inst.findITerm("SI").connect(net)
         net = net_of(inst.findITerm("QN"), f"{inst.getName()}_scan")
     scan_out = port_net(f"scan_out[{index}]")
+    tied = scan_out.getNet()
     scan_out.disconnect()
     scan_out.connect(net)
+    remove_unloaded(tied)
 
     domain = domain_of[chain[0].getName()]
     print(f"chain {index}: {domain}, {len(chain)} flops, x {min(location(i)[0] for i in chain):.1f} to "
           f"{max(location(i)[0] for i in chain):.1f} um, ends on {chain[-1].getName()}")
-    report.write(f"chain {index} {domain} {len(chain)}\n")
-    for inst in chain:
-        report.write(f"  {inst.getName()}\n")
+    report.write(f"scan_in[{index}] scan_out[{index}] {domain} {' '.join(inst.getName() for inst in chain)}\n")
 report.close()
 
 # tie cells left without a load after the scan outputs moved
