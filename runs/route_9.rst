@@ -87,3 +87,26 @@ corners: setup WNS -203.4 ps and TNS -27,254 ps at the slow corner, hold WNS -10
 (+7.6 ps at the slow one). The open nets that the violations leave show as slews of up to 41 ns on a few
 pins. Routed wire (from the final report): M2 127 mm, M3 257 mm, M4 225 mm, M5 179 mm, M6 253 mm, M7 40
 mm. The fill stage placed 826,996 filler cells. The GDS was streamed with the platform's layer map.
+
+Own checks on the final database
+--------------------------------
+
+The own checks of ``make signoff`` ran on this database by their recipes' commands (make would have
+rebuilt the database from the newer flow settings):
+
+- ``flow/slvt_share.py``: 83,417 cells in the final netlist, SLVT 3.4% (limit 35%); fails under a limit of 0%.
+- ``scripts/clock_report.py`` on the final stage's report: core register skew 166.5 ps slow and 133.4 ps
+  fast, insertion 285 to 511 ps slow, macro lead 48 to 121 ps slow; fails on a latency that is not a
+  number.
+- ``scripts/bus_report.py``: fails, as it should on this database. Worst segment slack -181.4 ps (walk
+  lookup and restart redirect), -179.6 ps (leaf and table reads, lookup results), -68.1 ps (cache fill) and
+  -8.8 ps (new walk); the new-lookup and memory-response buses run 48% and 38% of their length in M5 to M7,
+  below the 50% asked. It fails on a bus whose signals match nothing.
+- ``scripts/scan_shift_sim``: could not read the chain file, whose format the scan stitch wrote
+  differently from the one that the simulation reads. With the file rewritten in the simulation's format,
+  every chain showed about half of its bits wrong. The written netlist drives each ``scan_out`` twice: from
+  the chain's last flop through the port buffer, and from the synthesized tie of the RTL's constant output
+  through a buffer that kept the port's net name. With those 16 buffers removed from a copy of the netlist,
+  all 16 chains shift 96 bits each without a mismatch, and the run with chain 7 broken fails on chain 7
+  alone. The scan stitch now writes the simulation's format and removes the tie and its buffer when it
+  moves a port to its chain.
