@@ -21,3 +21,4 @@ place_10,place_9 RTL with the core busy flag,detailed placement,-11.1,-12.1,7.0,
 cts_9,place_9,cts,10.1,0.0,9.3,,,34424,,runs/cts_9.rst
 cts_10,place_10 (frozen RTL),cts,0.1,0.0,8.3,,,34443,,runs/cts_10.rst
 route_9,place_9 (one RTL change before the freeze),detailed route (2 iterations) to GDS,-203.4,-27253.5,-10.8,0,12344,34535,,runs/route_9.rst
+signoff_9,route_9,whole sign-off run (not completed),-203.4,-27100,-9.9,,,,83417,runs/signoff_9.rst

@@ -19,24 +19,25 @@ orange, M5 red, M6 purple and M7 dark grey. The macros are the regions crossed o
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
-| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | frozen RTL: placed setup WNS -11.1 ps with ideal clocks, +0.1 ps after the clock tree and repair; place_9 RTL: -153 ps on global-route parasitics after repair; no extracted timing yet | runs/place_10.rst, runs/cts_10.rst, runs/route_9.rst | open |
-| hold at FF with 10 ps uncertainty | +8.3 ps after the clock tree on the frozen RTL (placement parasitics); +4.0 ps on global-route parasitics of place_9 | runs/cts_10.rst, runs/route_9.rst | open until extracted |
+| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | frozen RTL: placed setup WNS -11.1 ps with ideal clocks, +0.1 ps after the clock tree and repair; route_9 (one RTL change earlier, unfinished detailed route): -203.4 ps extracted, 614 endpoints | runs/place_10.rst, runs/cts_10.rst, runs/signoff_9.rst | open |
+| hold at FF with 10 ps uncertainty | route_9 extracted: -9.9 ps on 4 scan inputs; frozen RTL +8.3 ps after the clock tree | runs/signoff_9.rst, runs/cts_10.rst | open |
 | request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` under `signoff run --only bench` | met |
 | restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles | bench run `latency` | met |
 | one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` | met |
 | starting utilization 50% | 50.0% of a 436.5 x 145.5 um core (3.00:1) | scripts/check_floorplan.py on the place_9 database; runs/rtl_freeze.rst | met |
-| SLVT at most 35% of cells | 7.7% after synthesis | runs/place_10.rst | met at synthesis |
+| SLVT at most 35% of cells | 7.7% after synthesis of the frozen RTL; 3.4% of the 83,417 cells of the route_9 final netlist | runs/place_10.rst, runs/route_9.rst | met |
 | sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside | scripts/check_floorplan.py | met at placement |
 | M1-M7 signal, M8-M9 power only | flow settings and placed database | scripts/check_floorplan.py | met at placement |
-| static IR drop at most 3% per rail | not computed (no routed database of the frozen RTL) | none | open |
+| static IR drop at most 3% per rail | not reported: the whole run on route_9 had not reached the ir check when this pass ended | runs/signoff_9.rst | open |
 | about 50,000 cells | 65,420 synthesized cells with 16 walk slots | runs/place_10.rst | over the estimate |
 | port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes; the locked limits budget the west and east ports in mode func only and the scan ports in mode shift only, so the early run's sdc items fail (listed in `signoff/pending`) | `signoff run --early` | open |
 
-The RTL is frozen (runs/rtl_freeze.rst). The place_9 database, one RTL change before the freeze, has been
-routed globally without overflow; its detailed route leaves tens of thousands of violations after two
-iterations (runs/route_9.rst). Every check of `signoff run signoff/pmh.toml` that needs a routed database
-is open; `signoff/pending` gives each one. On the RTL, lock, design, bench, coverage and
-mutants pass. Figures that rest on the fakeram abstracts and their typical-only timing are estimates.
+The RTL is frozen (runs/rtl_freeze.rst). The place_9 database, one RTL change before the freeze, was
+taken to a routed database and GDS whose detailed route is unfinished (12,344 violations after two
+iterations, runs/route_9.rst), and a whole sign-off run was started on it (runs/signoff_9.rst): the
+function checks, equivalence with its synthesis, placement, grid, power and corners pass there, and
+every miss is in `signoff/pending`. Figures that rest on the fakeram abstracts and their typical-only
+timing are estimates.
 
 ## Layout of the repository
 
