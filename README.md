@@ -28,7 +28,7 @@ orange, M5 red, M6 purple and M7 dark grey. The macros are the regions crossed o
 | SLVT at most 35% of cells | 7.7% after synthesis of the frozen RTL; 3.4% of the 83,417 cells of the route_9 final netlist | runs/place_10.rst, runs/route_9.rst | met |
 | sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside | scripts/check_floorplan.py | met at placement |
 | M1-M7 signal, M8-M9 power only | flow settings and placed database | scripts/check_floorplan.py | met at placement |
-| static IR drop at most 3% per rail | not reported: the whole run on route_9 had not reached the ir check when this pass ended | runs/signoff_9.rst | open |
+| static IR drop at most 3% per rail | 0.91% on each rail at the workload power, fed over the M9 pins, on route_9 | runs/signoff_9.rst | met on route_9 |
 | about 50,000 cells | 65,420 synthesized cells with 16 walk slots | runs/place_10.rst | over the estimate |
 | port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes; the locked limits budget the west and east ports in mode func only and the scan ports in mode shift only, so the early run's sdc items fail (listed in `signoff/pending`) | `signoff run --early` | open |
 
