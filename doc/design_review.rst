@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, on the statement of work and the plan only, in three independent
 passes that each looked for one kind of fault: ordinary operation, limits with errors and mode changes, and
 budgets with the floorplan. Each finding below was accepted and the plan changed. Rows 1 to 16 are the first review. Rows 17 to 22 are a second review of the plan, whose
-cases the design already answered. The last column names the bench run or flow run that covers each row.
+cases the design already answered, and row 23 reviews a floorplan change made after the r3 runs. The last column names the bench run or flow run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +173,24 @@ cases the design already answered. The last column names the bench run or flow r
      - serious
      - An invalidation waits until every earlier walk of every thread has made its last cache write.
      - invalidate
+   * - 23
+     - With the 40 um sensor column the slot fence above the keep-out is 150 x 57 um. On r3 it held 48.8%
+       cell area after placement and 53.2% after the clock tree, with 10 um bins up to 67% against the
+       plan's 60% and 14.5 signal pins per um2 against 5.8 outside. About 7,000 of the 9,820 violations left
+       after the detailed route's first two iterations lay in the fence, and the finishing route had not
+       ended after 2 h 50 min. Widening the column takes 10 um from each port strip and lengthens the buses
+       that cross the tiles.
+     - serious
+     - The sensor column is 60 um wide (x 145 to 205 on the frozen outline) and the tiles move 10 um
+       outward, so the fence is 170 x 57 um (9,693 um2). A placement of r3's netlist with it gave 43.4% in
+       the fence, no 10 um bin over 55%, 12.6 pins per um2, and -11.5 ps of setup after placement against
+       -42.2 ps. The keep-out, its place and its clearance are unchanged. The west strip keeps 34.6 um
+       (5,030 um2) for the ports, decode, fill queues and APB, about 2,360 flops in r3's netlist or about
+       1,700 um2 with their logic (estimate), and the 20 um beside the west pins, where the port flops sit,
+       still lies inside it. The east strip keeps 11.9 um, and the memory request flops sit in the 13.4 um
+       between the nested directory macros and their pins. The invalidation bus and the leaf and table read bus
+       grow to about 390 um and the others by 10 to 20 um. That adds at most 10 ps to a stage whose slack is at
+       least 645 ps, so no latency changes.
+     - floorplan check (``scripts/check_floorplan.py``, ``make check-floorplan``) for the tile and macro
+       positions and the fence density, and run r4, the first build with the 60 um column, for the fence's
+       bins, the detailed route and the bus report

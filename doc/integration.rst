@@ -23,7 +23,7 @@ west     ``tlb{0..3}_req_*``, ``tlb{0..3}_fill_*``  784   M4, M6  one quarter of
 east     ``mem_*``                                  138   M4, M6  request side (``mem_req_*``,
                                                                   ``mem_port_ready``) in the north half,
                                                                   responses in the south half
-south    ``pclk``, ``presetn``, ``apb_*``           83    M5, M7  from the west end, within the first 41 um
+south    ``pclk``, ``presetn``, ``apb_*``           83    M5, M7  from the west end, within the first 31 um
                                                                   of the core
 south    ``scan_in``, ``scan_out``                  32    M5, M7  chains 0 to 14 as pairs spread evenly
                                                                   along the edge, chain 15 beside the APB

@@ -289,16 +289,16 @@ macro stands on the opposite edge. Two pairs with their channels take 106.9 um. 
 ================ ========================================================================================
 x (um)           contents
 ================ ========================================================================================
-0 to 40          request ports, decode and protected ranges, fill queues, and the APB domain in
+0 to 35          request ports, decode and protected ranges, fill queues, and the APB domain in
                  the south-west corner
-40 to 150        guest cache tile, directory macros on the north edge
-150 to 190       sensor column with the sensor keep-out, cells above it, and the hypervisor
-                 64x256 macro south of it
-190 to 300       hypervisor cache tile, directory macros on the south edge, with the walk slots,
+35 to 145        guest cache tile, directory macros on the north edge
+145 to 205       sensor column, 60 um wide, with the sensor keep-out, cells above it, and the
+                 hypervisor 64x256 macro south of it
+205 to 315       hypervisor cache tile, directory macros on the south edge, with the walk slots,
                  contexts and scheduler fenced over its logic band and the sensor column above
                  the keep-out
-300 to 410       nested cache tile, directory macros on the north edge
-410 to 433       memory port and entry checker
+315 to 425       nested cache tile, directory macros on the north edge
+425 to 436.5     memory port and entry checker, which also use the nested tile's logic band
 ================ ========================================================================================
 
 The guest tile is nearest the west port because most requests use it, and the restart redirect reaches it
@@ -309,9 +309,9 @@ Sensor column
 ~~~~~~~~~~~~~
 
 The module's thermal and droop sensor sits in a 25 x 25 um keep-out about 40% along from the west edge and
-centred north-south (statement of work, section Physical scope). On the estimated outline it is centred near
-x = 173 um, y = 72 um, and the region with no cells and no M1 to M4 routing reaches 3 um beyond it (x 158 to
-189 um, y 57 to 88 um). The middle band of the block is therefore closed to the lower layers at this column,
+centred north-south (statement of work, section Physical scope). On the frozen outline it is centred at
+x = 174.6 um, y = 72.8 um, and the region with no cells and no M1 to M4 routing reaches 3 um beyond it (x 159
+to 190 um, y 57 to 88.5 um, rounded out to whole rows). The middle band of the block is therefore closed to the lower layers at this column,
 and the east-west buses cross it on M5 to M7.
 
 Slot fence
@@ -324,14 +324,22 @@ repair add about 25% (estimate), giving about 4,400 um2. Their fence must stay u
 fence region                                                     um2 (est.)
 ================================================================ ============
 hypervisor tile logic band, 110 x 60 um                          6,600
-sensor column above the blocked region, 40 x 56 um               2,240
-fence with the hypervisor 64x256 macro left in the band          7,284
-fence with that macro moved to the sensor column                 8,840
+sensor column above the blocked region, 60 x 56 um               3,360
+fence with the hypervisor 64x256 macro left in the band          8,404
+fence with that macro moved to the sensor column                 9,960
 ================================================================ ============
 
-With the macro in the band the density would be 60%, which leaves no margin, so the hypervisor 64x256 macro
-is placed in the sensor column south of the blocked region (it fits in the 40 x 57 um space), and the
-fence density is about 50% (estimate).
+With the macro left in the band the density would be about 52%, and with it in the sensor column about 45%
+(estimate). The hypervisor 64x256 macro is placed in the sensor column south of the blocked region (it fits
+in the 60 x 57 um space), so that the fence keeps the whole band.
+
+The first plan gave the sensor column 40 um (x 150 to 190 on the estimated outline). With it, r3's slot
+fence held 48.8% cell area after placement (14.2 pins/um2) and 53% after the clock tree (10 um bins up to
+67%, 14.5 pins/um2 against 5.8 outside), and about 7,000 of the detailed route's 9,820 violations after two iterations lay in the fence. A
+placement of the same netlist with a 60 um column gave 43.4% and 12.6 pins/um2, and setup after placement
+of -11.5 ps instead of -42.2 ps (runs/route_r3.rst). The column is therefore 60 um wide, and the tiles move
+10 um outward. The west strip keeps 34.6 um. The east strip keeps 11.9 um (13.4 um east of the nested
+directory macros), and its memory port logic also uses the nested tile's logic band. The keep-out itself, its place and its clearance are unchanged.
 
 Pins
 ~~~~
@@ -379,18 +387,18 @@ stage                            path                                           
 ================================ ================================================================= ======= =======
 decode (hit cycle 1)             skid flop, port arbiter, command decode, two 45-bit range          580     670
                                  compares, decode register
-new lookup (hit cycle 2)         decode register, 200 um of wire to the hypervisor tile (100),      455     795
+new lookup (hit cycle 2)         decode register, 210 um of wire to the hypervisor tile (105),      460     790
                                  port arbiter (100), fan-out to five macros (40), macro setup,
                                  early macro clock (60)
 read and compare (hit cycle 3)   macro clock to output (240), tag compare and parity in parallel    660     650
                                  (200), 4-way select of 128 bits (100), hit merge (60), result
                                  register, against 1,310 ps with the early tap
-leaf to port (hit cycle 4)       result register, 380 um of wire from the guest tile (190),         420     830
+leaf to port (hit cycle 4)       result register, 390 um of wire from the guest tile (195),         425     825
                                  request queue bypass and credit check (100), port flop
-slot update (restart cycle 2)    check register, 240 um of wire to the slots (120), slot update     600     650
+slot update (restart cycle 2)    check register, 250 um of wire to the slots (125), slot update     605     645
                                  and 16-slot scheduler pick (350), redirect register
-redirect (restart cycle 3)       as the new lookup, with 130 um from the slots to the guest tile    420     830
-                                 (65)
+redirect (restart cycle 3)       as the new lookup, with 140 um from the slots to the guest tile    425     825
+                                 (70)
 west input                       pin to skid flop within 20 um, against 750 ps after the 500 ps     140     610
                                  input delay
 east output                      port flop to pin within 20 um, against 570 ps after the 680 ps     145     425
@@ -410,7 +418,7 @@ The statement of work, section Bus plan, asks for every bus longer than half the
 pipeline stations, layer band and repeaters, all inside the two latencies. Half the frozen core is about
 218 um. The plan lists the nine buses between the port strips, the tiles and the slots, and marks the four
 that are longer than half the block. Lengths are those of the longest bit on the floorplan's tile positions
-(estimate).
+with the 60 um sensor column (estimate); the 210 um buses lie just under half the core.
 
 Every bus is laid out by direction. Its east-west trunk runs on M6, the one horizontal signal layer above
 the sensor's blocked M1 to M4 and above the macros' obstructions. Its north-south drops to the macros, the
@@ -425,16 +433,16 @@ registers, so the segment column gives the wire between two repeaters, or betwee
 bus                               from, to                            bits  length stations trunk drops  repeaters segment
                                                                             (um)                         per bit   (um)
 ================================= =================================== ===== ====== ======== ===== ====== ========= =======
-new lookup                        decode to hypervisor tile           50    200    0        M6    M5, M7 1         100
-new walk                          decode to slots                     70    200    0        M6    M5, M7 1         100
-leaf and table reads (over half)  guest tile and slots to memory port 58    380    0        M6    M5, M7 3         95
-memory response (over half)       memory port through checker to      75    240    0        M6    M5, M7 2         80
+new lookup                        decode to hypervisor tile           50    210    0        M6    M5, M7 1         105
+new walk                          decode to slots                     70    210    0        M6    M5, M7 1         105
+leaf and table reads (over half)  guest tile and slots to memory port 58    390    0        M6    M5, M7 3         98
+memory response (over half)       memory port through checker to      75    250    0        M6    M5, M7 2         83
                                   slots
-lookup results                    each tile to slots                  60    200    0        M6    M5, M7 1         100
-walk lookup and restart redirect  slots to guest tile                 50    130    0        M6    M5, M7 1         65
-cache fill                        slots to each tile                  140   200    0        M6    M5, M7 1         100
-invalidation (over half)          slots to all three tiles            15    370    0        M6    M5, M7 3         92
-fill result (over half)           slots to west fill queues           96    220    1        M6    M5, M7 1         73
+lookup results                    each tile to slots                  60    210    0        M6    M5, M7 1         105
+walk lookup and restart redirect  slots to guest tile                 50    140    0        M6    M5, M7 1         70
+cache fill                        slots to each tile                  140   210    0        M6    M5, M7 1         105
+invalidation (over half)          slots to all three tiles            15    390    0        M6    M5, M7 3         98
+fill result (over half)           slots to west fill queues           96    230    1        M6    M5, M7 1         77
 ================================= =================================== ===== ====== ======== ===== ====== ========= =======
 
 Only the fill result has a pipeline station, and it lies after the leaf read, so neither latency includes

@@ -7,11 +7,14 @@ import odb
 sys.path.insert(0, "flow")
 from flow_db import fail, is_macro, load_netlist, master_area, micron, output, setting, settings_list, tcl
 
+# a 60 um column, not 40: at 40 the slot fence above the keep-out held 48.8% cell area after placement,
+# and most of the detailed route's violations (runs/route_r3.rst)
+SENSOR_COLUMN_UM = 60.0
+TILE_UM = 110.0
+
 # tiles west to east as offsets from the sensor's centre line, each with the edge of its directory macros and the
 # place of its upper-level macro (the hypervisor's sits under the sensor, so the slot fence gets that tile's whole
 # northern band)
-SENSOR_COLUMN_UM = 40.0
-TILE_UM = 110.0
 TILE_OFFSETS = [
     ("guest", -SENSOR_COLUMN_UM / 2 - TILE_UM, "north", "tile"),
     ("hypervisor", SENSOR_COLUMN_UM / 2, "south", "sensor column"),

@@ -101,11 +101,9 @@ ROUTE_REPAIR_LIMIT_PS := -400
 ROUTE_SETUP_LIMIT_PS := -30
 ROUTE_HOLD_LIMIT_PS := -10
 ROUTE_MAX_VIOLATIONS := 0
-# the draft stage's iterations; its database is the restart point for the rest of the detailed route, which
-# takes longer than a session on this machine (runs/route_r3.rst)
-DETAIL_ROUTE_DRAFT_ITER := 1
 DETAIL_ROUTE_END_ITER := 64
-DETAIL_ROUTE_THREADS ?= 14
+# the router peaked at 44.5 GB with 12 threads on r3 (runs/route_r3.rst)
+DETAIL_ROUTE_THREADS ?= 12
 # the ECO on the routed database swaps thresholds on extracted parasitics, so its margins are smaller than the
 # earlier stages'; a cell is made slower for hold only with this much setup slack
 ECO_SETUP_MARGIN_PS := 5

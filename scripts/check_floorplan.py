@@ -24,9 +24,9 @@ PIN_RULES = [
     (r"mem_.*", "east", {"M4", "M6"}),
     (r"(apb_.*|clk|pclk|rst_n|presetn|scan_.*)", "south", {"M5", "M7"}),
 ]
-DIRECTORY_TILES = [("guest", -130.0, -20.0, "north"), ("hypervisor", 20.0, 130.0, "south"), ("nested", 130.0, 240.0, "north")]
-UPPER_SPOTS = [("guest", -130.0, -20.0, "south"), ("hypervisor", 20.0, 130.0, "north"), ("hypervisor", -20.0, 20.0, "south"),
-               ("nested", 130.0, 240.0, "south")]
+DIRECTORY_TILES = [("guest", -140.0, -30.0, "north"), ("hypervisor", 30.0, 140.0, "south"), ("nested", 140.0, 250.0, "north")]
+UPPER_SPOTS = [("guest", -140.0, -30.0, "south"), ("hypervisor", 30.0, 140.0, "north"), ("hypervisor", -30.0, 30.0, "south"),
+               ("nested", 140.0, 250.0, "south")]
 CHANNEL_UM = (19.5, 20.5)
 CORE_CHAINS = 15
 APB_CHAINS = 1
