@@ -38,3 +38,6 @@ r3,packed upper_lru (d2906f6); THREADS=8,clock tree and repair,0.3,0.0,6.5,,,343
 r3_gr65,r3 (d2906f6); adjustments 0.65/0.45/0.15 on M2/M3/M4,global route (stopped in extra iterations),,,,overflowing,,,65217,runs/route_r3.rst
 r3_gr50,r3 (d2906f6); adjustments 0.50/0.35/0.10 on M2/M3/M4,global route and repair,-15.1,-146.9,0.0,0,,,65217,runs/route_r3.rst
 r3_route,r3 (d2906f6); draft and finishing detailed route at 12 threads,detailed route (killed out of memory in iteration 7),,,,0,308,,65217,runs/route_r3.rst
+r4,packed upper_lru (d2906f6); 60 um sensor column (9213c8d); THREADS=8,placement,-11.5,-115.0,9.6,,,,65202,runs/route_r4.rst
+r4_cts,r4,clock tree and repair,-10.3,-225.5,7.6,,,34512,,runs/route_r4.rst
+r4_gr,r4; adjustments 0.50/0.35/0.10,global route and repair,5.7,0.0,10.0,0,,,,runs/route_r4.rst

@@ -1,0 +1,92 @@
+Run r4: the 60 um sensor column, routed in one stage
+===================================================
+
+Run r4 is the RTL of commit d2906f6 (as r3) with the floorplan of commit 9213c8d: the sensor column is 60 um
+wide instead of 40, so the guest tile moves 10 um west and the hypervisor and nested tiles 10 um east, and
+the slot fence grows from 150 to 170 um wide (specification, section Floorplan; design review row 23). The
+detailed route is one stage again, from the repaired global route to the end, since a second call of the
+router starts again at its iteration 0 (runs/route_r3.rst). Command: ``make route-global FLOW_BUILD=build/r4
+THREADS=8``, then ``make route``, ``make eco``, ``make final gds`` with DETAIL_ROUTE_THREADS=12 and nothing
+else running beside the detailed route.
+
+Floorplan and placement
+-----------------------
+
+``scripts/check_floorplan.py`` passes on the placed database (0 failed), with the tiles, macros and fence at
+the new positions. Placement repeats the probe of runs/route_r3.rst exactly, although the probe ran at
+THREADS=4 and r4 at THREADS=8:
+
+================================ ===================== =====================
+figure                           r3 (40 um column)     r4 (60 um column)
+================================ ===================== =====================
+fence area                       8,553 um2             9,693 um2
+fence cells after synthesis      3,575.8 um2 (41.8%)   3,575.8 um2 (36.9%)
+setup at SS after placement      -42.2 ps              -11.5 ps, TNS -115 ps
+hold at FF after placement       +11.9 ps              +9.6 ps
+================================ ===================== =====================
+
+Clock tree and global route
+---------------------------
+
+The clock tree and its repair took 4,815 s, against 1,950 s for r3 on the same machine, nearly all of it in
+setup repair, which stopped at -10.3 ps (RSZ-0062) after resizing 736 cells, 646 of them to a faster
+threshold. Hold repair inserted 574 buffers. The global route has no overflow, with the same layer
+adjustments as r3 (0.50 on M2, 0.35 on M3, 0.10 above), and repairs to positive slack at both corners::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              725753        263693           36.33%             0 /  0 /  0
+   M3             1208512        425689           35.22%             0 /  0 /  0
+   M4             1262181        351582           27.86%             0 /  0 /  0
+   M5             1524702        228694           15.00%             0 /  0 /  0
+   M6             1365595        374986           27.46%             0 /  0 /  0
+   M7             1476798         13636            0.92%             0 /  0 /  0
+
+================================ =================== =================== =================== ===================
+point                            r3 setup at SS      r3 hold at FF       r4 setup at SS      r4 hold at FF
+================================ =================== =================== =================== ===================
+after placement                  -42.2 ps            +11.9 ps            -11.5 ps            +9.6 ps
+after the clock tree and repair  +0.3 ps             +6.5 ps             -10.3 ps            +7.6 ps
+global route                     -40.4 ps            -8.1 ps             -64.7 ps            -3.0 ps
+after repair                     -15.1 ps            0.0 ps              +5.7 ps             +10.0 ps
+================================ =================== =================== =================== ===================
+
+The global route and its repair took 878 s (4.5 GB), against 1,580 s for r3. Slew repair inserted 32
+buffers on 16 nets, setup repair resized 106 cells and inserted 13 buffers, and hold repair inserted 267
+buffers, with 103 new cells joining the slot fence.
+
+Probes that failed
+------------------
+
+Two probes were run beside r4's early stages and stopped. Neither changed the flow.
+
+- Router memory. The router's memory grows from 5 GB after track assignment to 36 GB during iteration 0 and
+  stays there. r3's global route was routed again in a scratch folder with ``MALLOC_ARENA_MAX=2``, to see
+  whether freed memory held by the allocator's per-thread arenas made up the growth. Pin access then took
+  1 min 28 s instead of 9 s, and memory reached 10 GB while the guides were still being read (3.7 GB
+  before), so the probe was stopped after 7 minutes. The growth is the router's own data.
+- APB domain in the south-west corner. r3's clock-tree database shows why the APB tree breaks the slew
+  limits: the APB flops are spread from x = 24 to 224 um, since the staging registers are placed toward the
+  contexts in the slot fence, and three level-2 nets of the APB tree span 91 to 144 um with a single distant
+  sink each (the APB reset synchronizer at x = 24 um on a net driven from x = 120 um, a staging flop at
+  x = 224 um on one driven from x = 160 um). Keeping the 240 cells of u_apb and u_apb_reset_sync in the
+  south-west corner was tried on r4's power-grid database at THREADS=4. With an inclusive region of
+  34 x 73 um the detailed placer crashed (signal 11 in ``dpl::PlacementDRC::checkPadding``). With an
+  exclusive region of 20 x 40 um global placement diverged (GPL-0305). The APB tree is therefore unchanged.
+- Clock tree buffer distance. After its tree, r4 had 29 clock-tree pins over the 320 ps slew limit at SS
+  on placement parasitics, all of them inputs of the core tree's leaf buffers (up to 393 ps on
+  ``clkbuf_leaf_14_clk_regs/A``), because 24 of the tree's nets span 80 to 182 um with nothing between their
+  driver and their far loads. The stage's repair after the tree leaves clock nets alone, so such pins reach
+  sign-off (the electrical row of route_b1). The tree was built once more from r4's placed database in a
+  scratch folder with ``-distance_between_buffers 60`` added to ``clock_tree_synthesis`` and nothing else
+  changed, up to the tree's timing repair, which was not run:
+
+  ================================== ================= =================
+  figure after the tree              r4                buffer distance 60
+  ================================== ================= =================
+  clock-tree pins over 320 ps at SS  29                0
+  core_clk latency spread            222 to 567 ps     203 to 456 ps
+  apb_clk latency spread             195 to 280 ps     161 to 236 ps
+  ================================== ================= =================
+
+  The setting is not in the flow yet, because r4 was past its tree when the probe ended and the release must
+  be rebuilt from one commit. It is the first change for the next build.
