@@ -87,3 +87,23 @@ draft detailed route                5,070 s, 44.5 GB   iterations 0 and 1 at 12 
 
 The detailed route's first iteration took 36 minutes at 12 threads with the machine to itself, against 56
 minutes for route_b1's beside other runs. Its memory, 44.5 GB at 12 threads, is the limit on this machine.
+
+r4 (the 60 um sensor column, commit 9213c8d) on the same machine, times from build/r4/\*.time; its early
+stages shared the machine with a CI run and three scratch probes at up to four threads:
+
+=================================== ================== ===================================================
+stage                               r4                 note
+=================================== ================== ===================================================
+synthesis                           184 s, 0.4 GB
+floorplan and scan swap             15 s, 0.3 GB
+power grid                          169 s, 1.7 GB
+global placement                    589 s, 2.1 GB
+scan stitch                         28 s, 0.2 GB
+placement repair                    494 s, 2.5 GB
+clock tree with repair              4,815 s, 2.9 GB    setup repair stopped at -10.3 ps (RSZ-0062)
+global route and repair             878 s, 4.5 GB      no overflow
+detailed route, iterations 0 and 1  about 83 min       12 threads, alone; 36 GB held from iteration 0
+=================================== ================== ===================================================
+
+Two hours from an empty folder to the repaired global route, then the detailed route, put ``make signoff``
+from a clean checkout beyond one session on this machine.

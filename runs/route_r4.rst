@@ -54,6 +54,22 @@ The global route and its repair took 878 s (4.5 GB), against 1,580 s for r3. Sle
 buffers on 16 nets, setup repair resized 106 cells and inserted 13 buffers, and hold repair inserted 267
 buffers, with 103 new cells joining the slot fence.
 
+Detailed route
+--------------
+
+``make route FLOW_BUILD=build/r4 THREADS=8 DETAIL_ROUTE_THREADS=12``, started at 02:00 with nothing else
+running on the machine. The gate at its start read +5.7 ps setup and +10.0 ps hold.
+
+========== ============ ============ ==================
+iteration  r4           r3           r4 elapsed
+========== ============ ============ ==================
+0          37,577       39,380       30 min
+1          8,938        9,820        53 min
+========== ============ ============ ==================
+
+The router's memory rose to 36.4 GB during iteration 0, as on r3, with 41 GB in use on the machine during
+iteration 1.
+
 Probes that failed
 ------------------
 

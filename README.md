@@ -46,13 +46,14 @@ the fill select was mapped as a chain of eight AO cells on flow_d60e93e's worst 
 `make rtl-equiv`); and the upper-level pLRU bits are one packed vector, since synthesis had named set s
 `upper_lru[63-s]` and the RTL check, which pairs registers by name, reported all 216 of them different.
 
-The latest rebuild, r3 (RTL of commit d2906f6, THREADS=8), meets setup at SS (+0.3 ps) and hold at FF
-(+6.5 ps) after the clock tree (runs/cts_r3.rst). With the global-route adjustments of commit dac95c5 (0.50
-on M2, 0.35 on M3) its global route has no overflow and repairs to -15.1 ps at SS and 0.0 ps hold at FF
-(runs/route_r3.rst). Its draft detailed route left 9,820 violations after the first two iterations, most of them in
-the slot fence, whose pin density sets the router's work. The finishing route reached 308 violations after
-about 2 h 50 min and was then killed out of memory when a CI run started beside it, so r3 has no routed
-database yet.
+The latest build, r4 (RTL of commit d2906f6 with the floorplan of commit 9213c8d), widens the sensor column
+from 40 to 60 um, which takes the slot fence from 48.8% to 43.4% cell area after placement (runs/route_r4.rst,
+specification section Floorplan, design review row 23). Its global route has no overflow and repairs to +5.7
+ps setup at SS and +10.0 ps hold at FF (r3: -15.1 ps and 0.0 ps). Its detailed route runs as one stage at 12
+threads with nothing beside it: 37,577 violations after iteration 0 and 8,938 after iteration 1 (r3: 39,380
+and 9,820). The state of the route when this README was last written is in runs/route_r4.rst. A probe of
+the clock tree with a buffer every 60 um removed all 29 clock pins over the slew limit after the tree, and is
+the first change for the next build.
 
 The testbench's figures are in doc/results.rst, the integration notes in doc/integration.rst, and
 `make views` with `make views-check` builds and reads back the hand-off views (run so far only on a scratch
