@@ -64,11 +64,20 @@ running on the machine. The gate at its start read +5.7 ps setup and +10.0 ps ho
 iteration  r4           r3           r4 elapsed
 ========== ============ ============ ==================
 0          37,577       39,380       30 min
-1          8,938        9,820        53 min
+1          8,938        9,820        42 min
+2          7,171        (draft end)  40 min
+3          646          1,335        30 min
+4          197          757          17 min
+5          105          420          10 min
+6          105          308          10 min
 ========== ============ ============ ==================
 
-The router's memory rose to 36.4 GB during iteration 0, as on r3, with 41 GB in use on the machine during
-iteration 1.
+The r3 column after iteration 1 is its finishing stage, which had started again from iteration 0 on the
+draft. The first five iterations took 2 h 49 min, and the violations fell about twice as fast as r3's from
+iteration 3 on. Iterations 5 and 6 both left 105.
+
+The router's memory rose to 36 GB during iteration 0, as on r3, and peaked at 43.1 GB in iteration 1. The
+route was still running at iteration 7 when this record was written.
 
 Probes that failed
 ------------------

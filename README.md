@@ -50,8 +50,9 @@ The latest build, r4 (RTL of commit d2906f6 with the floorplan of commit 9213c8d
 from 40 to 60 um, which takes the slot fence from 48.8% to 43.4% cell area after placement (runs/route_r4.rst,
 specification section Floorplan, design review row 23). Its global route has no overflow and repairs to +5.7
 ps setup at SS and +10.0 ps hold at FF (r3: -15.1 ps and 0.0 ps). Its detailed route runs as one stage at 12
-threads with nothing beside it: 37,577 violations after iteration 0 and 8,938 after iteration 1 (r3: 39,380
-and 9,820). The state of the route when this README was last written is in runs/route_r4.rst. A probe of
+threads with nothing beside it: 37,577 violations after iteration 0, 646 after iteration 3 and 105 after
+iterations 5 and 6 (r3: 39,380, 1,335 and 308), and was still running when this README was last written
+(runs/route_r4.rst). r4 therefore has no routed database, ECO or sign-off run yet. A probe of
 the clock tree with a buffer every 60 um removed all 29 clock pins over the slew limit after the tree, and is
 the first change for the next build.
 
