@@ -76,8 +76,23 @@ The r3 column after iteration 1 is its finishing stage, which had started again 
 draft. The first five iterations took 2 h 49 min, and the violations fell about twice as fast as r3's from
 iteration 3 on. Iterations 5 and 6 both left 105.
 
-The router's memory rose to 36 GB during iteration 0, as on r3, and peaked at 43.1 GB in iteration 1. The
-route was still running at iteration 7 when this record was written.
+Iteration 7 left 84 violations. The router's memory rose to 36 GB during iteration 0, as on r3, and peaked
+at 43.1 GB in iteration 1. At 05:18, in iteration 8, the kernel's out-of-memory handler killed it (``Out of
+memory: Killed process ... openroad.bin ... anon-rss:37282916kB``), while the project's duplicate-code check
+and two dry runs of make were started beside it. With 37 GB held by the router, the machine had about 10 GB
+left, and the route lost its 3 h 18 min of work, since the stage writes no database before it ends. r4
+therefore has no routed database. Its repaired global route (``build/r4/6_1_global.odb``) is kept as the
+restart point. Nothing at all may run beside the detailed route on this machine, not even a short check.
+
+========== ============ ============ ==================
+iteration  r4           r3           r4 elapsed
+========== ============ ============ ==================
+7          84           (killed)     10 min
+8          (killed)
+========== ============ ============ ==================
+
+r5 is r4's placed database taken through the clock tree again with ``CTS_BUFFER_DISTANCE_UM = 60`` (commit
+a4dcacb), so that the next detailed route starts from a tree that meets the slew limit.
 
 Probes that failed
 ------------------

@@ -51,10 +51,11 @@ from 40 to 60 um, which takes the slot fence from 48.8% to 43.4% cell area after
 specification section Floorplan, design review row 23). Its global route has no overflow and repairs to +5.7
 ps setup at SS and +10.0 ps hold at FF (r3: -15.1 ps and 0.0 ps). Its detailed route runs as one stage at 12
 threads with nothing beside it: 37,577 violations after iteration 0, 646 after iteration 3 and 105 after
-iterations 5 and 6 (r3: 39,380, 1,335 and 308), and was still running when this README was last written
-(runs/route_r4.rst). r4 therefore has no routed database, ECO or sign-off run yet. A probe of
-the clock tree with a buffer every 60 um removed all 29 clock pins over the slew limit after the tree, and is
-the first change for the next build.
+iterations 5 and 6 and 84 after iteration 7 (r3: 39,380, 1,335, 308), and was then killed out of memory in
+iteration 8 when short checks were started beside it (runs/route_r4.rst). r4 therefore has no routed
+database, ECO or sign-off run yet, and its repaired global route is the restart point. A probe of
+the clock tree with a buffer every 60 um removed all 29 clock pins over the slew limit after the tree, and the
+flow now builds the tree so (CTS_BUFFER_DISTANCE_UM); r5 takes r4's placement through that tree.
 
 The testbench's figures are in doc/results.rst, the integration notes in doc/integration.rst, and
 `make views` with `make views-check` builds and reads back the hand-off views (run so far only on a scratch
