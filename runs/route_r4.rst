@@ -128,5 +128,5 @@ Two probes were run beside r4's early stages and stopped. Neither changed the fl
   apb_clk latency spread             195 to 280 ps     161 to 236 ps
   ================================== ================= =================
 
-  The setting is not in the flow yet, because r4 was past its tree when the probe ended and the release must
-  be rebuilt from one commit. It is the first change for the next build.
+  r4 was past its tree when the probe ended, so r4 keeps the old tree. The flow builds the tree with a buffer
+  every 60 um from commit a4dcacb (``CTS_BUFFER_DISTANCE_UM``), and r5 is the first build with it.
