@@ -25,8 +25,8 @@ puts "macro clock pins taken off the tree: [llength $macros]"
 # core tree from the clk pin in the middle of the south edge, APB tree from pclk at the south-west corner
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # the 81 slot, context and queue gates each start a branch of their own; levels are balanced across them
-# tree nets spanned up to 182 um without a buffer, and their far loads broke the slew limit; a buffer every
-# CTS_BUFFER_DISTANCE_UM cleared all 29 such pins of r4 (runs/route_r4.rst)
+# a buffer every CTS_BUFFER_DISTANCE_UM along the tree's long nets: r5's tree then repaired to -0.6 ps in
+# 37 min, where r4's without it stopped at -10.3 ps after 80 min (runs/route_r4.rst)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
   -balance_levels -repair_clock_nets -distance_between_buffers $::env(CTS_BUFFER_DISTANCE_UM)
 set_propagated_clock [all_clocks]

@@ -20,11 +20,11 @@ clock tree                          15 min             12,255 s, 2.9 GB   tree a
 clock-tree timing repair            102 min            (with the tree)    flow_d60e93e: from -111.0 to -73.5 ps
 global route and repair             54 min             4,827 s, 4.7 GB    flow_d60e93e: -102.8 to -94.5 ps
 detailed route                      4 h 18 min         not run            39.3 GB peak at 12 threads
-ECO (threshold swaps)               20 min (b1_eco2)                       4.0 GB; applying the list, 1 to 2 min
-final (extraction, reports)         6 to 7 min                             4.0 GB
+ECO (threshold swaps)               20 min (b1_eco2)                      4.0 GB; applying the list, 1 to 2 min
+final (extraction, reports)         6 to 7 min                            4.0 GB
 GDS                                 about 4 min
-own checks                          about 20 min                           scan shift, reset, reports
-sign-off, both modes                see runs/signoff_b1.rst
+own checks                          about 20 min                          scan shift, reset, reports
+sign-off, both modes                                                      runs/signoff_b1.rst
 =================================== ================== ================== ===================================
 
 The clock-tree stage of flow_d60e93e took 3 h 24 min on a machine shared with a sign-off run and CI, and its

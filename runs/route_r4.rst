@@ -1,5 +1,5 @@
 Run r4: the 60 um sensor column, routed in one stage
-===================================================
+====================================================
 
 Run r4 is the RTL of commit d2906f6 (as r3) with the floorplan of commit 9213c8d: the sensor column is 60 um
 wide instead of 40, so the guest tile moves 10 um west and the hypervisor and nested tiles 10 um east, and
@@ -92,7 +92,7 @@ iteration  r4           r3           r4 elapsed
 ========== ============ ============ ==================
 
 r5 is r4's placed database taken through the clock tree again with ``CTS_BUFFER_DISTANCE_UM = 60`` (commit
-a4dcacb), so that the next detailed route starts from a tree that meets the slew limit.
+a4dcacb), up to its global route, so that the next session can start its detailed route.
 
 Probes that failed
 ------------------
@@ -114,19 +114,28 @@ Two probes were run beside r4's early stages and stopped. Neither changed the fl
   exclusive region of 20 x 40 um global placement diverged (GPL-0305). The APB tree is therefore unchanged.
 - Clock tree buffer distance. After its tree, r4 had 29 clock-tree pins over the 320 ps slew limit at SS
   on placement parasitics, all of them inputs of the core tree's leaf buffers (up to 393 ps on
-  ``clkbuf_leaf_14_clk_regs/A``), because 24 of the tree's nets span 80 to 182 um with nothing between their
-  driver and their far loads. The stage's repair after the tree leaves clock nets alone, so such pins reach
-  sign-off (the electrical row of route_b1). The tree was built once more from r4's placed database in a
-  scratch folder with ``-distance_between_buffers 60`` added to ``clock_tree_synthesis`` and nothing else
-  changed, up to the tree's timing repair, which was not run:
+  ``clkbuf_leaf_14_clk_regs/A``), and 24 of the tree's nets span 80 to 182 um. The tree was built once more
+  from r4's placed database in a scratch folder with ``-distance_between_buffers 60`` added to
+  ``clock_tree_synthesis``, up to the tree's timing repair, and that probe reported no clock pin over the
+  limit. The two figures were not read alike: the 29 pins come from a session that estimated clock wires
+  with the platform's resistance, the probe's 0 from the tree stage's own session, which estimates them on
+  M5 (``set_wire_rc -clock -layer M5``). Read alike afterwards, r4's tree, r4's repaired tree and r5's
+  repaired tree (below) all have 0 clock pins over the limit with the M5 estimate and the same 29 pins at
+  the same slews with the platform's, so the probe showed no change of clock slew. Which estimate the
+  extracted route follows is not known until r4 or r5 is routed.
 
-  ================================== ================= =================
-  figure after the tree              r4                buffer distance 60
-  ================================== ================= =================
-  clock-tree pins over 320 ps at SS  29                0
-  core_clk latency spread            222 to 567 ps     203 to 456 ps
-  apb_clk latency spread             195 to 280 ps     161 to 236 ps
-  ================================== ================= =================
+  The setting went into the flow (commit a4dcacb, ``CTS_BUFFER_DISTANCE_UM = 60``) on the probe's reading,
+  before the mistake was found, and r5 was built with it from r4's placed database:
 
-  r4 was past its tree when the probe ended, so r4 keeps the old tree. The flow builds the tree with a buffer
-  every 60 um from commit a4dcacb (``CTS_BUFFER_DISTANCE_UM``), and r5 is the first build with it.
+  ================================== ========== =======================
+  figure                             r4         r5 (buffer every 60 um)
+  ================================== ========== =======================
+  clock buffers in the register tree 879        861
+  setup at SS before repair          -82.5 ps   -101.4 ps
+  hold at FF before repair           -79.2 ps   -86.8 ps
+  setup at SS after repair           -10.3 ps   -0.6 ps
+  hold at FF after repair            +7.6 ps    +9.9 ps
+  clock tree stage                   4,815 s    2,273 s
+  ================================== ========== =======================
+
+  The setting stays, for r5's repaired timing, but its reason is that single comparison and not clock slew.

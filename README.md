@@ -53,9 +53,11 @@ ps setup at SS and +10.0 ps hold at FF (r3: -15.1 ps and 0.0 ps). Its detailed r
 threads with nothing beside it: 37,577 violations after iteration 0, 646 after iteration 3 and 105 after
 iterations 5 and 6 and 84 after iteration 7 (r3: 39,380, 1,335, 308), and was then killed out of memory in
 iteration 8 when short checks were started beside it (runs/route_r4.rst). r4 therefore has no routed
-database, ECO or sign-off run yet, and its repaired global route is the restart point. A probe of
-the clock tree with a buffer every 60 um removed all 29 clock pins over the slew limit after the tree, and the
-flow now builds the tree so (CTS_BUFFER_DISTANCE_UM); r5 takes r4's placement through that tree.
+database, ECO or sign-off run yet, and its repaired global route is the restart point. The flow now
+builds the clock tree with a buffer every 60 um (CTS_BUFFER_DISTANCE_UM), and r5 takes r4's placement
+through it: -0.6 ps setup and +9.9 ps hold after the tree's repair, against -10.3 and +7.6 ps for r4. A first
+reading that the setting also cleared the clock slews compared two different wire estimates, and is
+corrected in runs/route_r4.rst.
 
 The testbench's figures are in doc/results.rst, the integration notes in doc/integration.rst, and
 `make views` with `make views-check` builds and reads back the hand-off views (run so far only on a scratch
