@@ -102,7 +102,7 @@ scan stitch                         28 s, 0.2 GB
 placement repair                    494 s, 2.5 GB
 clock tree with repair              4,815 s, 2.9 GB    setup repair stopped at -10.3 ps (RSZ-0062)
 global route and repair             878 s, 4.5 GB      no overflow
-detailed route, iterations 0 to 7  3 h 18 min         12 threads; 43.1 GB peak; 84 violations, then killed
+detailed route, iterations 0 to 7   3 h 18 min         12 threads; 43.1 GB peak; 84 violations, then killed
 =================================== ================== ===================================================
 
 Two hours from an empty folder to the repaired global route, then the detailed route, put ``make signoff``
