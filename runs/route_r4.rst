@@ -92,7 +92,11 @@ iteration  r4           r3           r4 elapsed
 ========== ============ ============ ==================
 
 r5 is r4's placed database taken through the clock tree again with ``CTS_BUFFER_DISTANCE_UM = 60`` (commit
-a4dcacb), up to its global route, so that the next session can start its detailed route.
+a4dcacb), up to its global route, so that the next session can start its detailed route. Its global
+route has no overflow (M2 36.5%, M3 35.9%, M7 0.8% of capacity in use) and repairs to -2.9 ps setup at SS
+and +9.6 ps hold at FF (global route before repair: -58.5 ps and -13.8 ps), inside the detailed route's
+limits of -30 and -10 ps. Its detailed route was not started: it takes more than three hours, and
+``build/r5/6_1_global.odb`` is its restart point.
 
 Probes that failed
 ------------------

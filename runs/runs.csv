@@ -42,4 +42,5 @@ r4,packed upper_lru (d2906f6); 60 um sensor column (9213c8d); THREADS=8,placemen
 r4_cts,r4,clock tree and repair,-10.3,-225.5,7.6,,,34512,,runs/route_r4.rst
 r4_gr,r4; adjustments 0.50/0.35/0.10,global route and repair,5.7,0.0,10.0,0,,,,runs/route_r4.rst
 r4_route,r4; one detailed-route stage at 12 threads,detailed route (killed out of memory in iteration 8),,,,0,84,,,runs/route_r4.rst
-r5,r4's placement (d2906f6 RTL); CTS_BUFFER_DISTANCE_UM 60 (a4dcacb),clock tree (running),,,,,,,,runs/route_r4.rst
+r5_cts,r4's placement (d2906f6 RTL); CTS_BUFFER_DISTANCE_UM 60 (a4dcacb),clock tree and repair,-0.6,-0.6,9.9,,,,,runs/route_r4.rst
+r5,r5_cts,global route and repair,-2.9,-2.9,9.6,0,,,,runs/route_r4.rst

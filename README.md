@@ -55,7 +55,8 @@ iterations 5 and 6 and 84 after iteration 7 (r3: 39,380, 1,335, 308), and was th
 iteration 8 when short checks were started beside it (runs/route_r4.rst). r4 therefore has no routed
 database, ECO or sign-off run yet, and its repaired global route is the restart point. The flow now
 builds the clock tree with a buffer every 60 um (CTS_BUFFER_DISTANCE_UM), and r5 takes r4's placement
-through it: -0.6 ps setup and +9.9 ps hold after the tree's repair, against -10.3 and +7.6 ps for r4. A first
+through it: -0.6 ps setup and +9.9 ps hold after the tree's repair, against -10.3 and +7.6 ps for r4, and
+-2.9 ps and +9.6 ps after its global route and repair, with no overflow. Its detailed route is the next run. A first
 reading that the setting also cleared the clock slews compared two different wire estimates, and is
 corrected in runs/route_r4.rst.
 
