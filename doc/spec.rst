@@ -422,8 +422,19 @@ with the 60 um sensor column (estimate); the 210 um buses lie just under half th
 
 Every bus is laid out by direction. Its east-west trunk runs on M6, the one horizontal signal layer above
 the sensor's blocked M1 to M4 and above the macros' obstructions. Its north-south drops to the macros, the
-slots and the port flops run on M5 and M7. The layer band of every bus is therefore M5 to M7, which is
+slots and the port flops run on M5 and M7. The layer band of seven buses is therefore M5 to M7, which is
 the band that ``flow/buses.tsv`` gives and the bus report measures.
+
+The new lookup and the memory response have the band M3 to M7: trunk on M4 or M6, drops on M3, M5 or M7.
+This is a correction of the plan to the routed database, made after r5 (runs/signoff_r5.rst), and its
+reasons are these. The global router gives every signal net one layer range, M2 to M7, and assigns layers by
+congestion; it has no range per net, so no flow setting holds one bus to M5-M7 while the rest of the design
+keeps M2-M4. Both buses end in dense flop rows (the decoder's output flops and the hypervisor tile's compare
+copies; the memory port and the checker), where the router took about a quarter of each bus's wire onto M3
+drops and another quarter onto M4 runs, and left 43% and 38% in M5-M7. Both routed shorter than planned,
+145 and 155 um a bit, under half the block, and both kept +291 and +167 ps of setup slack at SS, so their
+M3 and M4 wire costs no timing. The other seven buses kept more than half their wire in M5-M7 and keep that
+band.
 
 Repeaters are counted per bit at about one for each 150 um of wire and are spaced evenly between the bus's
 registers, so the segment column gives the wire between two repeaters, or between a repeater and a register
@@ -433,10 +444,10 @@ registers, so the segment column gives the wire between two repeaters, or betwee
 bus                               from, to                            bits  length stations trunk drops  repeaters segment
                                                                             (um)                         per bit   (um)
 ================================= =================================== ===== ====== ======== ===== ====== ========= =======
-new lookup                        decode to hypervisor tile           50    210    0        M6    M5, M7 1         105
+new lookup                        decode to hypervisor tile           50    210    0        M4/M6 M3-M7  1         105
 new walk                          decode to slots                     70    210    0        M6    M5, M7 1         105
 leaf and table reads (over half)  guest tile and slots to memory port 58    390    0        M6    M5, M7 3         98
-memory response (over half)       memory port through checker to      75    250    0        M6    M5, M7 2         83
+memory response (over half)       memory port through checker to      75    250    0        M4/M6 M3-M7  2         83
                                   slots
 lookup results                    each tile to slots                  60    210    0        M6    M5, M7 1         105
 walk lookup and restart redirect  slots to guest tile                 50    140    0        M6    M5, M7 1         70

@@ -1,8 +1,14 @@
-# Hold ECO of mode shift on the routed database: delay buffers on the paths that miss hold while the chains
-# shift, placed beside the cells they serve and routed, with every other cell locked in place.
-# The flow's repair times mode func only, where scan_en = 0 disables each chain's scan inputs, so the
-# paths from a scan input port to its chain's first flop are never repaired before sign-off times them in
-# mode shift (runs/route_r5.rst: -63.0 ps at SS on 8 first flops of r5).
+# ECO on the routed database, in two scripts: this one changes and places cells, eco_hold_route.tcl routes them.
+# 1. Hold of mode shift: delay buffers on the paths that miss hold while the chains shift, placed beside the
+#    cells they serve. The flow's repair times mode func only, where scan_en = 0 disables each chain's scan
+#    inputs, so the paths from a scan input port to its chain's first flop are never repaired before sign-off
+#    times them in mode shift (runs/route_r5.rst: -63.0 ps at SS on 8 first flops of r5).
+# 2. Clock-pin slew: a register whose clock pin's slew at SS exceeds ECO_CLOCK_PIN_SLEW_PS gets a leaf buffer of
+#    its own, midway along the wire from its driver. On r5 the APB reset synchronizer's output flop hangs on an
+#    inner net of the APB tree, 73 um from the buffer that also drives twelve leaf buffers (72.8 ps at TT
+#    against the 60 ps of the statement of work, section Targets).
+# Every other cell is locked while the new ones are placed. The wires of each net that touches a new or changed
+# cell are taken off here, and the global route gives them new guides.
 source flow/load.tcl
 source flow/backend.tcl
 load_corners 6_eco.odb
@@ -47,6 +53,50 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_BUFFER_MARGIN_PS)
 set_dont_use [get_lib_cells */HB*]
 
+# registers whose clock pin's slew exceeds the limit at SS: a leaf buffer of their own, midway from the driver,
+# on the parent net's rule; its delay comes after the hold repair, into flops whose hold slack is large (77 ps
+# into the APB reset synchronizer's output flop on r5, in mode shift at FF)
+set clock_buffers 0
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(ECO_CLOCK_PIN_SLEW_PS)} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set iterm [$block findITerm $name]
+  set parent [$iterm getNet]
+  set driver ""
+  foreach other [$parent getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    error "eco clock: the net [$parent getName] of $name has no driving cell"
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  lassign [$iterm getAvgXY] ok sx sy
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($dx + $sx) / 2.0 / $dbu}]
+  set y [expr {($dy + $sy) / 2.0 / $dbu}]
+  set buffer eco_clkbuf_$clock_buffers
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets [$parent getName]] -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name $buffer -net_name eco_clknet_$clock_buffers
+  # the resizer may name the new net itself: it is the one that now reaches the clock pin
+  set net [$iterm getNet]
+  if {[$net getName] eq [$parent getName]} {
+    error "eco clock: $name is still on [$parent getName] after the buffer was inserted"
+  }
+  $net setSigType CLOCK
+  if {[$parent getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$parent getNonDefaultRule]
+  }
+  puts [format "eco clock: %s slew %.1f ps at SS, net %s from a buffer at (%.1f, %.1f) um on %s" $name $slew \
+    [$net getName] $x $y [$parent getName]]
+  incr clock_buffers
+}
+puts "eco clock: $clock_buffers leaf buffers"
+
 # only the new cells move: every cell that was placed before is locked while they are legalised
 set locked {}
 foreach inst [$block getInsts] {
@@ -73,7 +123,7 @@ foreach inst [$block getInsts] {
   lappend changed $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set nets [$net getName] $net
     }
   }
@@ -90,16 +140,15 @@ foreach net [dict values $nets] {
 }
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/eco_hold_congestion.rpt
 
-set_thread_count $::env(DETAIL_ROUTE_THREADS)
-detailed_route -output_drc $::env(FLOW_BUILD)/eco_hold_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco hold: detailed route left $violations violations"
-if {$violations > $::env(ROUTE_MAX_VIOLATIONS)} {
-  error "eco hold: detailed route left $violations violations (limit ROUTE_MAX_VIOLATIONS $::env(ROUTE_MAX_VIOLATIONS)), listed in eco_hold_drc.rpt"
+# every net that the router will route again has guides from this global route
+set unguided {}
+foreach net [dict values $nets] {
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-# written before any further extraction, which would drop the router's patches
-save_design 6_hold.odb
+if {[llength $unguided]} {
+  error "eco hold: no global route guides on [join $unguided]"
+}
+report_corners eco_hold_placed
+save_design 6_hold_placed.odb

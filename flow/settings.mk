@@ -113,6 +113,13 @@ ECO_HOLD_SETUP_GUARD_PS := 30
 # the hold ECO of mode shift buffers the scan inputs' paths to this margin on the extracted route; sign-off, with its
 # 5% derate, read r5's worst such path 18 ps worse than the flow (-63.0 against -44.7 ps at SS)
 ECO_HOLD_BUFFER_MARGIN_PS := 35
+# a register clock pin over this slew at SS gets a leaf buffer of its own in the same ECO: the limit of the
+# statement of work (section Targets) is 60 ps at TT, and SS slews are longer, so at SS it also catches every TT miss
+# (r5: 78.3 ps at SS on the one pin over 60 ps at TT, then 54.5 ps on the next)
+ECO_CLOCK_PIN_SLEW_PS := 60
+ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+# detailed routes of the ECO, each after a DRT-1231 stop has named one more net to route again
+ECO_HOLD_ROUTE_ATTEMPTS := 6
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
