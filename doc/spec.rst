@@ -468,11 +468,10 @@ The bus report (``make bus-report``) reads the routed database and its parasitic
 the planned bits, length, stations and band beside the bits found, the routed wire per bit, the share of
 that wire in the band, the worst setup slack through the bus's drivers, the repeaters per bit found and the
 share of the wire on each layer from M2 to M7. A bus fails when its worst slack is negative or when less
-than half its wire lies in the band. The current RTL has not been routed, so no routed figures stand here
-yet. On route_b1, the last routed database, after its ECO (run eco_b1, runs/signoff_b1.rst), four buses
-ran less than half their wire in the band: the new lookup (43.7%), the memory response (42.5%), the walk
-lookup and restart redirect (42.2%) and the invalidation (47.9%). The router has no layer range per net,
-so those buses followed the global route's layer assignment.
+than half its wire lies in the band. On r5's final database (the threshold ECO's, runs/signoff_r5.rst) it
+passes for all nine buses against this plan (runs/eco_hold_r5.rst gives the table): the lowest in-band
+share is 51% (invalidation) and the lowest worst slack +7.3 ps (lookup results). Against the plan before
+the correction above, the new lookup (43.1%) and the memory response (37.7%) failed.
 
 Size
 ----

@@ -57,6 +57,11 @@ Detailed route
   M3) and took 36 GB, so a check of a database read back is not comparable with the router's own count
   and was not used to find the 664.
 
+- The router's patches were not lost before the route: 6_hold_placed.odb holds 171,491 RECT patches on
+  53,722 nets and 6_eco.odb 171,529 on 53,732 (counted by decoding every net's wire; the difference is
+  the nets whose wires the ECO took off). So the spacing violations are not the lost-patch failure of the
+  first ECO (runs/eco_b1.rst).
+
 Result and what is next
 -----------------------
 
@@ -65,3 +70,27 @@ shift hold miss and the clock-pin slew miss stay in ``signoff/pending``. Next: r
 ``-drc_report_iter_step 1`` to write the router's markers after iteration 0, read where the M1 and M2
 spacing violations sit (at the changed cells, on net23151, or spread over the design), and fix that
 cause.
+
+Bus report against the corrected plan
+-------------------------------------
+
+The specification (section Bus plan) now gives the new lookup and the memory response the band M3 to M7,
+with its reasons. ``make bus-report FLOW_BUILD=build/r5`` on r5's final database (the threshold ECO's,
+unchanged by this attempt) then passes, and ``make bus-report-bad`` still fails on its bad input::
+
+   bus                              bits bits found planned um routed um band  in band % slack ps repeaters
+   new lookup                         50        100        210       145 M3-M7        90    291.4       2.0
+   new walk                           70         76        210       163 M5-M7        55     38.8       2.5
+   leaf and table reads               58        113        390        59 M5-M7        73     20.7       1.0
+   memory response                    75         71        250       155 M3-M7        85    166.7       3.2
+   lookup results                     60        282        210        93 M5-M7        53      7.3       2.0
+   walk lookup and restart redirect   50         81        140        44 M5-M7        52     11.7       0.5
+   cache fill                        140        165        210        51 M5-M7        64     18.4       0.4
+   invalidation                       15         45        390       169 M5-M7        51    323.7       2.5
+   fill result                        96         66        230       309 M5-M7        77    535.0       4.3
+   PASS bus report
+
+The report's signal patterns find more nets than the planned bits on five buses (the lookup results: 282
+for 60), and the routed length per bit is well under the planned length on four (the leaf and table
+reads: 59 um for 390), so the pattern list and the planned lengths still need a pass against the
+netlist; this was not done here.
