@@ -154,9 +154,10 @@ routes signals on M2 to M7.
 The block's static IR drop is held to 3% per rail, measured from its M9 pins at the throughput workload's
 activity, with 2.0 mW for each 256x128 macro and 1.2 mW for each 64x256 macro (estimates). The whole 3% of
 the statement of work is taken by the block. The chip grid's drop down to the M9 pins adds to it, so the
-chip's own budget must cover that drop separately. The whole sign-off run on route_b1 after the ECO (eco_b1,
-runs/signoff_b1.rst) passed the IR-drop check and reported a power of 82.3 mW at that activity
-(runs/signoff.csv), which rests on the estimated macro powers.
+chip's own budget must cover that drop separately. The whole sign-off run on r5 after its threshold ECO
+(runs/signoff_whole_r5.rst) passed the IR-drop check with 0.83% (5.81 mV) on VDD and 0.78% (5.46 mV) on
+VSS, and reported a power of 82.2 mW at that activity (runs/signoff.csv), which rests on the estimated
+macro powers.
 
 Sensor keep-out
 ---------------
@@ -165,7 +166,8 @@ The module's thermal and droop sensor goes in the block's 25 x 25 um keep-out. I
 the core width from the core's west edge and at half the core height, about 174.6 um and 72.8 um from the
 core's south-west corner on the frozen outline. The block has no cells, rows or taps and no M1 to M4
 routing within 3 um of the keep-out, and the blocked region is rounded out to whole rows to the north and
-south. The block's buses cross above the region on M5 to M7 (specification, section Bus plan).
+south. The block's buses cross above the region on M5 to M7 only, since M1 to M4 are blocked there (specification,
+section Bus plan).
 
 Hand-off views
 --------------
@@ -215,42 +217,37 @@ that does not read back, and a figure that cannot be parsed, fail the check. ``m
 it on a copy with a west pin moved to M5 and a setup figure replaced by text, and must fail. The check takes
 about 10 minutes on two threads, most of it in STA.
 
-Both targets were run on a trial build from the clock-tree database of run r3, with parasitics estimated
-from placement and the GDS streamed from the placed DEF. There the model was optimistic by 5 to 80 ps at the
-inputs and by 39 to 73 ps at the outputs, most of which is the derate that it leaves out. They have not been
-run on a routed final database.
+Both targets were run on r5's final database, the threshold ECO's (runs/views_r5.rst): every view reads
+back, and mode func at the slow corner reads +7.3 ps setup and +18.0 ps hold. Against flat timing the slow
+model is optimistic by 6.7 to 87.7 ps at the inputs (the tlb request inputs by 30.8 to 57.1 ps) and by
+24.4 to 58.5 ps at the outputs, and presetn is 9 ps pessimistic; most of each difference is the derate and
+the port drivers that the model leaves out. Mode shift reads -56.4 ps hold at the slow corner, the open
+scan-input hold miss below. r5 is not signed off, so these are views of its current final database, not
+of a released block.
 
 Open items
 ----------
 
-The current list, with each figure and its cause, is ``signoff/pending``. Its figures come from route_b1,
-the last routed database, and from the whole sign-off run on it after the ECO (eco_b1). That database
-predates the frozen outline and the current RTL.
+The current list, with each figure and its cause, is ``signoff/pending``. Its figures come from r5, the
+current RTL routed on the frozen outline, after the threshold ECO (runs/signoff_r5.rst,
+runs/signoff_whole_r5.rst).
 
 ======================================== ===================================================== ================
 item                                     figure                                                run
 ======================================== ===================================================== ================
-setup at SS in mode ``func``             -8.9 ps on 3 endpoints in the whole sign-off run      eco_b1,
-                                         after the first ECO run, -0.3 ps after the            b1_eco3
-                                         committed ECO
-clock-pin slew at TT                     75.4 ps on 2 of 14,363 register clock pins, the APB   eco_b1
-                                         reset synchronizer's flops (limit 60 ps)
-slew                                     12 pins over 320 ps at SS, the worst a scan input     eco_b1
-                                         at 374 ps
-RTL comparison                           216 upper-level pLRU registers reported different     eco_b1
-                                         by register name, the packed vector of d2906f6 not
-                                         yet checked
-outline                                  die of 439.45 x 147.96 um, older than the frozen      eco_b1
-                                         outline
-bus report                               four buses with less than half their wire in M5 to    eco_b1
-                                         M7, and the walk lookup bus at -8.9 ps
-flow time                                ``make signoff`` from a clean checkout not timed,     route_b1
-                                         the detailed route alone 4 h 18 min
+hold in mode ``shift``                   -63.0 ps at SS, -55.4 ps at FF on 8 paths from a      r5 sign-off
+                                         scan input to its chain's first flop; the hold ECO
+                                         that buffers them has not yet routed clean
+                                         (runs/eco_hold_r5.rst)
+clock-pin slew at TT                     72.8 ps on 1 of 14,363 register clock pins, the APB   r5 sign-off
+                                         reset synchronizer's output flop (limit 60 ps)
+flow time                                ``make signoff`` from a clean checkout not timed;     r5
+                                         about 2 h to the global route and 4 h 44 min of
+                                         detailed route on this machine
 ======================================== ===================================================== ================
 
-The current RTL (run r3, commit d2906f6) has been built through the clock tree and has not been routed.
-``make views`` has not been run, so no view has been built or read back, and the Liberty timing at the
-ports has not been compared with the flat timing of the same paths.
+During scan shift (mode ``shift``) a chip must therefore not rely on the block's scan inputs at the
+budgeted hold until that item closes; in mode ``func`` the scan inputs are disabled by ``scan_en = 0``.
 
 Three further points are open for integration.
 

@@ -49,3 +49,5 @@ r5_eco,r5_route; extracted parasitics,threshold-swap ECO,6.8,0.0,5.3,0,0,,,runs/
 r5_signoff,r5_eco final database,sign-off groups (--only; no whole run),7.3,0.0,-63.0,0,0,34253.8,81781,runs/signoff_r5.rst
 r5_hold,r5_eco; hold ECO of mode shift,hold ECO (stopped in detailed route with DRT-1231),,,,,,,,runs/signoff_r5.rst
 r5_hold3,r5_eco; hold ECO of mode shift and clock-pin slew ECO; DRT-1231 net routed again,hold ECO detailed route (stopped at iteration 3: 664 M1/M2 spacing),,,30.8,,669,,,runs/eco_hold_r5.rst
+r5_whole,r5_eco final database,whole sign-off run (SIGNOFF OPEN: slack and clocks only),7.3,0.0,-63.0,0,0,34253.8,81781,runs/signoff_whole_r5.rst
+r5_views,r5_eco final database,hand-off views built and read back (views-check PASS),7.3,,,,,,,runs/views_r5.rst
