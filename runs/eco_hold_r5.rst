@@ -62,14 +62,29 @@ Detailed route
   the nets whose wires the ECO took off). So the spacing violations are not the lost-patch failure of the
   first ECO (runs/eco_b1.rst).
 
+The router's markers
+--------------------
+
+The route was run again in a scratch folder from the same 6_hold_placed.odb, with net23151 taken off and
+``-droute_end_iter 1``, to get the router's marker file (2026-12-23, 19:20 to 20:30, 12 threads). It ended
+with the same 221 M1 and 443 M2 metal-spacing markers and 5 V5 cut-spacing markers. Every M1 and M2
+marker names a clock net: 565 lie between a clock net and VDD or VSS, and the other 99 between a clock net
+and a neighbouring net. The nets most named are gated-clock roots such as
+``clknet_0_u_context.context_clock[5]`` (16 markers) and the slots' pointer and request clock roots, and
+the first markers sit at clock buffers' pins beside the supply rails (for example VDD against
+``clknet_0_pclk`` at (81.97, 49.96) um on M1). 176 nets of the tree carry the clock tree's non-default
+rules (CTS_NDR_0 to CTS_NDR_83). So the markers are the tree nets' wider non-default spacing, judged on
+connections that the first route had made beside fixed pins and rails, which no rerouting can move; the
+sign-off routing check holds these nets to the LEF's spacing and passes on the same wires.
+
 Result and what is next
 -----------------------
 
 The final database is still built from 6_eco.odb, and the eco-hold stage stays outside that chain. The
-shift hold miss and the clock-pin slew miss stay in ``signoff/pending``. Next: run the route with
-``-drc_report_iter_step 1`` to write the router's markers after iteration 0, read where the M1 and M2
-spacing violations sit (at the changed cells, on net23151, or spread over the design), and fix that
-cause.
+shift hold miss and the clock-pin slew miss stay in ``signoff/pending``. flow/eco_hold_route.tcl now
+sets the non-default rules aside while the ECO routes and puts them back before it writes the database;
+this change has not yet been run. Next: run ``make eco-hold``; if its route ends clean, point the final
+stage at 6_hold.odb and run the sign-off again.
 
 Bus report against the corrected plan
 -------------------------------------

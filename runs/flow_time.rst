@@ -122,3 +122,8 @@ ECO, extraction and swaps           541 s, 4.7 GB      extraction, timing and sw
 With r4's 1,300 s from synthesis to placement, r5's stages add up to about 6 h from an empty folder to the
 ECO, 4 h 44 min of it in the detailed route (runs/route_r5.rst). ``make signoff`` from a clean checkout
 therefore does not fit in one session on this machine.
+
+After the ECO, on r5 (2026-12-23): the hold and clock ECO's placement part took 351 s (5.4 GB), each
+detailed route of it on a routed database 28 minutes for iteration 0 and 10 to 28 minutes for each later
+iteration at 12 threads (40.4 GB peak, runs/eco_hold_r5.rst); the hand-off views about 8 minutes; and the
+whole sign-off run 5,548 s at ``-j 12`` (runs/signoff_whole_r5.rst), beside the views and a CI run.
