@@ -3,7 +3,7 @@ source flow/backend.tcl
 # the router's memory follows the design (about 36 GB here), and its peak rises a little with the threads, so the
 # thread count is DETAIL_ROUTE_THREADS and nothing else may run beside it on a 48 GB machine (runs/route_r3.rst)
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
-load_corners 6_1_global.odb
+load_corners 6_1_shift.odb
 set ::clock_tree_built 1
 read_constraints flow/pmh_func.sdc
 set_dont_use $::env(DONT_USE)

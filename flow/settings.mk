@@ -101,6 +101,13 @@ ROUTE_LAYER_ADJUSTMENTS := M2:0.50 M3:0.35 M4:0.10 M5:0.10 M6:0.10 M7:0.10
 ROUTE_REPAIR_LIMIT_PS := -400
 ROUTE_SETUP_LIMIT_PS := -30
 ROUTE_HOLD_LIMIT_PS := -10
+# mode shift on the global route (route_shift.tcl): the scan inputs' paths are buffered to this hold margin, above
+# the ECO's 35 ps since the global route's estimate read r5's hold at FF about 10 ps better than extraction did
+# (+9.6 against -0.2 ps, runs/route_r5.rst)
+SHIFT_HOLD_MARGIN_PS := 45
+# a register clock pin over this slew at SS on the global route's estimate gets a leaf buffer of its own: 5 ps
+# under the ECO's 60 ps, for the estimate's error on a wire whose extracted slew read 78.3 ps at SS on r5
+ROUTE_CLOCK_PIN_SLEW_PS := 55
 ROUTE_MAX_VIOLATIONS := 0
 DETAIL_ROUTE_END_ITER := 64
 # the router peaked at 44.5 GB with 12 threads on r3 (runs/route_r3.rst)
