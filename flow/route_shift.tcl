@@ -16,7 +16,9 @@ report_corners route_shift_start
 set before [cell_places]
 global_route -start_incremental
 
-# the clock-pin buffers first, so that the hold repair sees the clock arrivals they give
+# the clock-pin buffers first, so that the hold repair sees the clock arrivals they give; the placement check
+# sets up the legaliser's grid, without which insert_buffer stopped on a division by zero (signal 8)
+check_placement -verbose
 set clock_buffers [buffer_slow_clock_pins $::env(ROUTE_CLOCK_PIN_SLEW_PS) $::env(ECO_CLOCK_BUFFER) route]
 
 hold_scan_inputs_only
