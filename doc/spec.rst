@@ -444,34 +444,86 @@ registers, so the segment column gives the wire between two repeaters, or betwee
 bus                               from, to                            bits  length stations trunk drops  repeaters segment
                                                                             (um)                         per bit   (um)
 ================================= =================================== ===== ====== ======== ===== ====== ========= =======
-new lookup                        decode to hypervisor tile           50    210    0        M4/M6 M3-M7  1         105
-new walk                          decode to slots                     70    210    0        M6    M5, M7 1         105
-leaf and table reads (over half)  guest tile and slots to memory port 58    390    0        M6    M5, M7 3         98
-memory response (over half)       memory port through checker to      75    250    0        M4/M6 M3-M7  2         83
+new lookup                        decode to hypervisor tile           43    210    0        M4/M6 M3-M7  1         105
+new walk                          decode to slots                     71    210    0        M6    M5, M7 1         105
+leaf and table reads (over half)  guest tile and slots to memory port 115   390    0        M6    M5, M7 3         98
+memory response (over half)       memory port through checker to      66    250    0        M4/M6 M3-M7  2         83
                                   slots
-lookup results                    each tile to slots                  60    210    0        M6    M5, M7 1         105
-walk lookup and restart redirect  slots to guest tile                 50    140    0        M6    M5, M7 1         70
-cache fill                        slots to each tile                  140   210    0        M6    M5, M7 1         105
-invalidation (over half)          slots to all three tiles            15    390    0        M6    M5, M7 3         98
-fill result (over half)           slots to west fill queues           96    230    1        M6    M5, M7 1         77
+lookup results                    each tile to slots                  279   210    0        M6    M5, M7 1         105
+walk lookup and restart redirect  slots to guest tile                 82    140    0        M6    M5, M7 1         70
+cache fill                        slots to each tile                  162   210    0        M6    M5, M7 1         105
+invalidation (over half)          decode to all three tiles           14    390    0        M6    M5, M7 3         98
+fill result (over half)           slots to west fill queues           66    230    1        M6    M5, M7 1         77
 ================================= =================================== ===== ====== ======== ===== ====== ========= =======
 
 Only the fill result has a pipeline station, and it lies after the leaf read, so neither latency includes
 it. The new lookup, the leaf read, the memory response and the redirect each cross their distance within
 one cycle of the budgets above. The 512 bits of each directory read stay inside their tile.
 
-The nine buses carry 614 bits. The core's height of 145.5 um holds about 2,270 M6 tracks at the 64 nm
-pitch, and the M6 power straps take about an eighth of them, so even where every bus passes one point the
-trunks take about a third of the free M6 tracks (estimate).
+The bits of a bus are its payload, and a wire that reaches several tiles counts once. Valid and ready lines
+and the invalidation's three clear strobes are one wire each and are not counted. Nor are bits that
+synthesis removes as constant, such as bit 4 of a slot number picked among the 16 slots and bits 95:66 of
+the fill word. The tiles index and tag with page bits 44:9 only, so the new lookup, the redirect and the
+guest and hypervisor fill carry 36 page bits, and the walk lookup and the nested fill carry guest-physical
+bits 39:9.
+
+================================= ===== ===================================================================
+bus                               bits  contents
+================================= ===== ===================================================================
+new lookup                        43    slot 4, thread 3 and page bits 44:9 of the decode register
+new walk                          71    slot 4, port 2, thread 3, tag 8, access 3, nested A/D, page 45 and
+                                        root of the decode register, with the phase, the acknowledge and
+                                        two fault bits that decode forms in gates
+leaf and table reads              115   direct word 57 and scheduled word 58, each with pointer 40, index 9,
+                                        tag, kind 2 and level
+memory response                   66    slot 5, fault 3, address 40, guest-physical bits 8:0 and nine flags
+                                        of the check register
+lookup results                    279   93 from each tile, with slot 5, two hit bits, two pointers of 40
+                                        and six permission or size bits
+walk lookup and restart redirect  82    redirect 43 (slot 4, thread 3, page bits 44:9) and walk lookup 39
+                                        (slot 4, thread 3, guest-physical bits 39:9, write)
+cache fill                        162   83 to the guest and hypervisor tiles on shared wires and 79 to the
+                                        nested tile
+invalidation                      14    set index, page bits 23:18 and 16:9
+fill result                       66    fill word bits 65:0 from the completion station
+================================= ===== ===================================================================
+
+The direct word's tag is the lookup result's 5-bit slot register, and its two level bits are one signal
+and its inverse, which count as one bit. The check register's thread and write bits go to the nested tile's
+lookup only, and its guest-physical bits 39:9 share the address's registers. The walk lookup is taken only
+by the nested tile, but it is also the default input of the other two tiles' access multiplexers, so its
+wires reach the guest tile as well. The invalidation comes from decode, and from the contexts on a context
+load. Its set index uses 14 of the decode register's wires that also carry the new lookup, and only its
+nested clear strobe reaches the nested tile, which sets its length of 390 um.
+
+These counts replace those of the first plan (50, 70, 58, 75, 60, 50, 140, 15 and 96 bits in the order of
+the table), which did not follow the RTL. The largest changes are in the lookup results, where each tile
+returns its own 93 bits, in the leaf and table reads, where the direct and the scheduled read each have a
+word, and in the fill result, whose 96-bit word carries values in bits 65:0 only.
+
+The nine buses carry 898 bits. The 57 bits of the new lookup and the invalidation are also wires of the new
+walk, so there are 841 separate wires. The core's height of 145.5 um holds about 2,270 M6 tracks at the
+64 nm pitch, and the M6 power straps take about an eighth of them, so even where every bus passes one point
+the trunks take about two fifths of the free M6 tracks (estimate).
 
 The bus report (``make bus-report``) reads the routed database and its parasitics and gives, for each bus,
 the planned bits, length, stations and band beside the bits found, the routed wire per bit, the share of
 that wire in the band, the worst setup slack through the bus's drivers, the repeaters per bit found and the
-share of the wire on each layer from M2 to M7. A bus fails when its worst slack is negative or when less
-than half its wire lies in the band. On r5's final database (the threshold ECO's, runs/signoff_r5.rst) it
-passes for all nine buses against this plan (runs/eco_hold_r5.rst gives the table): the lowest in-band
-share is 51% (invalidation) and the lowest worst slack +7.3 ps (lookup results). Against the plan before
-the correction above, the new lookup (43.1%) and the memory response (37.7%) failed.
+share of the wire on each layer from M2 to M7. It finds a bus by the signal patterns in ``flow/buses.tsv``,
+which name the registers that drive the bus, or its nets where it leaves its unit through gates. A pattern
+has ``*`` as its only wildcard and may give a bit range such as ``[44:9]``. A bit found is a register's or
+a net's wire together with the wires behind its repeaters and inverters. A bus fails when the bits found
+differ from its planned bits, when its worst slack is negative or when less than half its wire lies in the
+band.
+
+On r5's final database (the threshold ECO's, runs/signoff_r5.rst) the report passed for all nine buses, and
+runs/eco_hold_r5.rst gives the table. The lowest in-band share was 51% (invalidation) and the lowest worst
+slack +7.3 ps (lookup results). Against the plan before the band correction above, the new lookup (43.1%)
+and the memory response (37.7%) failed. These r5 figures, like those earlier in this section, were taken
+with the earlier signal patterns, which found more bits than planned on five buses and fewer on two, and
+before the report compared bit counts. The patterns and bits above were derived from the RTL, and the
+patterns of each bus find its planned bits in r6's synthesized netlist. The report has not yet run with
+them on a routed database.
 
 Size
 ----

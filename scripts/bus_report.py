@@ -29,8 +29,18 @@ def need(name):
 
 
 def pattern(glob):
-    """A signal glob in which only * is a wildcard, since bus names hold brackets."""
-    return re.compile(".*".join(re.escape(part) for part in glob.split("*")) + r"\Z")
+    """A signal glob. Only * is a wildcard, since bus names hold brackets, but a bit range such as [44:9]
+    matches any one index in it."""
+    parts = []
+    for part in re.split(r"(\*|\[\d+:\d+\])", glob):
+        if part == "*":
+            parts.append(".*")
+        elif re.fullmatch(r"\[\d+:\d+\]", part):
+            low, high = sorted(int(index) for index in part[1:-1].split(":"))
+            parts.append(r"\[(?:" + "|".join(str(index) for index in range(low, high + 1)) + r")\]")
+        else:
+            parts.append(re.escape(part))
+    return re.compile("".join(parts) + r"\Z")
 
 
 def clean(name):
@@ -182,6 +192,8 @@ for bus in buses:
         "-" if worst is None else f"{worst:.1f}",
         f"{len(repeaters) / bit_count:.1f}" if bit_count else "-",
     ] + [f"{100 * totals.get(layer, 0.0) / total:.0f}" if total else "-" for layer in REPORTED_LAYERS])
+    if bit_count != int(bus["bits"]):
+        failures.append(f"{bus['bus']}: {bit_count} bits found, {bus['bits']} planned")
     if worst is None:
         failures.append(f"{bus['bus']}: no timed driver")
     elif worst < 0:
