@@ -9,6 +9,10 @@ source flow/shift_repair.tcl
 load_corners 6_eco.odb
 set ::clock_tree_built 1
 read_constraints flow/pmh_shift.sdc
+# a clock gate whose SE is held at 1 passes no edge in OpenSTA, so with scan_en held the registers behind the gates
+# are untimed here while sign-off times them (r6: scan_in[5] into u_context.load_limit[20], -14.5 ps at FF);
+# this session repairs the scan inputs' paths only, so the case is dropped
+unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$::env(SIGNAL_MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(SIGNAL_MAX_LAYER)
 set_layer_adjustments
@@ -36,7 +40,9 @@ place_new_cells $before {400 100} $::env(FLOW_BUILD)/eco_hold_placement.rpt
 lassign [changed_cells $before] changed nets
 puts "eco hold: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
 if {![llength $changed]} {
-  error "eco hold: the repair changed nothing, so there is nothing for this stage to route"
+  puts "eco hold: nothing to repair, the threshold ECO's database goes on unchanged"
+  close [open $::env(FLOW_BUILD)/eco_hold_none w]
+  exit
 }
 foreach net [dict values $nets] {
   set wire [$net getWire]

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/backend.tcl
-load_corners 6_eco.odb
+load_corners 6_hold.odb
 set ::clock_tree_built 1
 read_constraints flow/pmh_func.sdc
 global_connect
