@@ -109,3 +109,12 @@ The report's signal patterns find more nets than the planned bits on five buses 
 for 60), and the routed length per bit is well under the planned length on four (the leaf and table
 reads: 59 um for 390), so the pattern list and the planned lengths still need a pass against the
 netlist; this was not done here.
+
+After the landing
+-----------------
+
+``make eco-hold FLOW_BUILD=build/r5`` with the non-default rules set aside then ran to its end in the build
+cache (3,371 s): the DRT-1231 stop came once more and its net was routed again, and the second route left 5
+violations after iteration 0, 1 after iterations 1 and 2 and none after iteration 3 (40.7 GB peak). Its
+database was lost with the machine before final, sign-off or any record was run on it. The next build, r6,
+makes the same repairs before the detailed route instead (runs/route_r6.rst).

@@ -127,3 +127,31 @@ After the ECO, on r5 (2026-12-23): the hold and clock ECO's placement part took 
 detailed route of it on a routed database 28 minutes for iteration 0 and 10 to 28 minutes for each later
 iteration at 12 threads (40.4 GB peak, runs/eco_hold_r5.rst); the hand-off views about 8 minutes; and the
 whole sign-off run 5,548 s at ``-j 12`` (runs/signoff_whole_r5.rst), beside the views and a CI run.
+
+r6 (the whole flow from an empty build folder, commit a9bd189, 2026-12-23 and 24) ran on a new machine of the
+same kind, whose cores took the clock tree in 1,221 s against r5's 2,273 s. Times from build/r6/\*.time; the
+stages up to the global route shared the machine with a CI run, and the detailed route ran alone:
+
+=================================== ================== ===================================================
+stage                               r6                 note
+=================================== ================== ===================================================
+synthesis                           65 s, 0.4 GB
+floorplan, scan swap, power grid    74 s, 1.7 GB
+global placement, scan stitch       269 s, 2.1 GB
+placement repair                    257 s, 2.5 GB
+clock tree with repair              1,221 s, 2.8 GB    -0.6 ps, as r5
+global route and repair             686 s, 4.5 GB      no overflow
+route-shift                         153 s, 2.8 GB      new stage: mode-shift hold, clock-pin buffers
+detailed route                      8,446 s, 43.7 GB   13 iterations at 12 threads; 0 violations
+ECO, extraction and swaps           227 s, 4.7 GB
+final and GDS                       about 4 min
+own checks                          about 20 min       beside the sign-off run
+whole sign-off run                  2,687 s, 23.5 GB   -j 12
+=================================== ================== ===================================================
+
+From the empty folder to the GDS took 3 h 21 min, and with the sign-off run about 4 h 6 min. The detailed
+route's iteration 0 left 38,150 violations, about as many as r5's, and took 21 minutes; the router's
+memory grew from 4.9 GB after pin access to 36.5 GB during that iteration, which still keeps anything else
+off the machine beside it. Its six guide-tile iterations (6 to 11) ran on one thread each, 33 minutes in
+all. The hold ECO that now joins the chain adds its own placement and detailed route; its time on r6 is in
+runs/route_r6.rst. ``make signoff`` has not yet run as one command from a clean checkout.

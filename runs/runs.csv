@@ -51,3 +51,4 @@ r5_hold,r5_eco; hold ECO of mode shift,hold ECO (stopped in detailed route with 
 r5_hold3,r5_eco; hold ECO of mode shift and clock-pin slew ECO; DRT-1231 net routed again,hold ECO detailed route (stopped at iteration 3: 664 M1/M2 spacing),,,30.8,,669,,,runs/eco_hold_r5.rst
 r5_whole,r5_eco final database,whole sign-off run (SIGNOFF OPEN: slack and clocks only),7.3,0.0,-63.0,0,0,34253.8,81781,runs/signoff_whole_r5.rst
 r5_views,r5_eco final database,hand-off views built and read back (views-check PASS),7.3,,,,,,,runs/views_r5.rst
+r6,RTL of d2906f6; flow of a9bd189 (route-shift before the detailed route); empty build folder; THREADS=8,detailed route (13 iterations) and threshold ECO,12.7,0.0,5.2,0,0,34527,,runs/route_r6.rst

@@ -1,0 +1,108 @@
+Whole sign-off run on r6
+========================
+
+``signoff run signoff/pmh.toml -D build=build/r6 --out build/so_r6 -j 12 --record``, 2026-12-24 from
+02:25 to 03:10 (2,687 s, 23.5 GB peak), at commit ab455fc, on r6's final database, GDS and netlist: the
+whole flow from an empty build folder with the route-shift stage, after the threshold-swap ECO
+(runs/route_r6.rst). The project's own checks ran beside it. The run wrote runs/signoff.csv. Its
+verdict::
+
+   SIGNOFF FAIL pmh (not signed off): 26 passed; failed: clocks; open: slack; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+The checks in the run's order, with the time at which each ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  bench        16 of 16 items passed, 77 s
+   PASS  placement    4 of 4 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 116 s
+   PASS  gatesim      24 of 24 items passed, 368 s
+   PASS  grid         7 of 7 items passed, 379 s
+   PASS  lvs          7 of 7 items passed, 500 s
+   PASS  mutants      2 of 2 items passed, 827 s
+   PASS  power        4 of 4 items passed, 851 s
+   PASS  drc          3 of 3 items passed, 870 s
+   PASS  crossings    7 of 7 items passed, 877 s
+   PASS  macros       11 of 11 items passed, 877 s
+   PASS  electrical   13 of 13 items passed, 935 s
+   PASS  parasitics   3 of 3 items passed, 935 s
+   OPEN  slack        33 of 36 items passed, 938 s
+   PASS  corners      11 of 11 items passed, 938 s
+   PASS  rtl          7 of 7 items passed, 1137 s
+   PASS  ir           2 of 2 items passed, 2055 s
+   PASS  constrained  19 of 19 items passed, 2159 s
+   FAIL  clocks       16 of 17 items passed, 2160 s
+   PASS  exceptions   3 of 3 items passed, 2160 s
+   PASS  sdc          21 of 21 items passed, 2160 s
+   PASS  routing      6 of 6 items passed, 2648 s
+   PASS  goals        5 of 5 items passed, 0 s
+
+Clock-pin slew
+--------------
+
+The clocks class failed only on its pending row::
+
+   fail pending/slew/*: nothing fails under the pending row pmh:clocks:slew/*: remove the row
+
+Every register clock pin now meets 60 ps at TT in both modes. The route-shift stage gave the APB reset
+synchronizer's two flops a leaf buffer each (89.3 and 68.7 ps at SS on the global route's estimate), and
+the row has been removed from ``signoff/pending``.
+
+Hold in mode shift
+------------------
+
+One endpoint misses, down from r5's eight::
+
+   fail hold/shift/SS: -0.011737 ns (at least 0), scan_in[5] to u_context.load_limit[20]$_DFF_P_/SI;
+        1 of 30121 endpoints miss
+   fail hold/shift/TT: -0.012408 ns, the same path
+   fail hold/shift/FF: -0.014549 ns, the same path
+
+The path is the port's input buffer and its wire to the scan input of a register clocked through the
+contexts' clock gate (``u_context.u_held_gate``), whose branch arrives 30 ps after the mean register at FF.
+A session with the flow's own setup, on the final database with the shift SDC, gave the path no slack at
+all (INF), at one corner and at two, and the same for the scan inputs 3, 6, 7, 9, 11 and 12. The cause is
+the trap that the tool's closing notes give for ASAP7: an ICG whose SE is held at 1 passes no rising edge
+in OpenSTA, so with scan_en = 1 the registers behind the clock gates are untimed in the flow's mode shift,
+while sign-off times them. The route-shift stage therefore never saw this path. The hold ECO now drops
+the case analysis on scan_en in its session, whose repair is held to the scan inputs' paths, and joins the
+chain to the final database (commit eca9885); its run on r6 is recorded in runs/route_r6.rst.
+
+Figures
+-------
+
+Written to runs/signoff.csv: setup slack +12.9 ps (mode func, SS), hold slack -14.5 ps (mode shift, FF),
+die 64,783 um2, cell area 12,733.5 um2, wire 961,087 um, power 82.2 mW at the throughput workload's
+activity (macro powers estimated), bench 1.706 cycles per translation, hit latency 5 cycles and restart
+latency 4 cycles. IR drop 0.83% on VDD (5.81 mV) and 0.78% on VSS (5.46 mV), limit 3%. DRC ran on 132 of
+the die's 660 windows, as the tool draws them, and did not judge 69,355 markers in 18 rules that stock
+blocks break too. As on r5, the fakeram macros are black boxes with typical-only timing and estimated
+power, and routing held nets with a non-default rule to the LEF's spacing.
+
+Own checks
+----------
+
+``make -k scan-shift scan-shift-bad clock-report clock-report-bad bus-report bus-report-bad slvt-share
+slvt-share-bad reset-xcheck reset-xcheck-bad FLOW_BUILD=build/r6`` passed, each bad-input run failing as
+it should. Scan shift: 16 chains, 14,363 scan flops, 246 to 942 long. SLVT 4,589 of 81,798 cells (5.6%,
+limit 35%). The bus report with the patterns reconciled to the RTL (specification, section Bus plan)::
+
+   bus                              bits found planned um routed um band  in band % slack ps repeaters
+   new lookup                         43    43        210       180 M3-M7        93    323.0       2.6
+   new walk                           71    71        210       172 M5-M7        56    159.4       2.6
+   leaf and table reads              115   115        390        64 M5-M7        69     29.0       1.1
+   memory response                    66    66        250       165 M3-M7        85    165.9       3.3
+   lookup results                    279   279        210        92 M5-M7        54     16.6       2.0
+   walk lookup and restart redirect   82    82        140        45 M5-M7        53     12.9       0.5
+   cache fill                        162   162        210        51 M5-M7        63     21.3       0.5
+   invalidation                       14    14        390       422 M5-M7        60    323.0       4.3
+   fill result                        66    66        230       309 M5-M7        77    534.0       4.3
+   PASS bus report
+
+The routed column is the wire of a bus divided by its bits, so a bus that fans out to several tiles
+(the invalidation) reads longer than its planned span, and one whose bits end at nearby registers reads
+shorter.

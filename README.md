@@ -11,8 +11,8 @@ listed in `signoff/pending`.
 
 ![floorplan](doc/floorplan.png)
 
-The floorplan of run r5 (RTL of commit d2906f6, floorplan of commit 9213c8d with the 60 um sensor column),
-drawn from its placed database by `scripts/layout_picture.py` (`make floorplan-picture`). The guest (green),
+The floorplan of run r5 (RTL of commit d2906f6, floorplan of commit 9213c8d with the 60 um sensor column,
+which r6 keeps), drawn from its placed database by `scripts/layout_picture.py` (`make floorplan-picture`). The guest (green),
 hypervisor (blue) and nested (purple) caches each have four directory macros and one upper-level macro.
 Placement and M1-M4 are blocked in the red sensor keep-out, and the orange outline is the fence of the walk
 slots, contexts and scheduler. Grey shading gives the density of the placed standard cells and orange that
@@ -22,24 +22,28 @@ r5's final database are drawn lightly over the same floorplan in [doc/layout.png
 
 ## Targets and results
 
+The figures are those of run r6, the whole flow from an empty build folder at commit a9bd189 (RTL of
+commit d2906f6), and of its whole sign-off run at commit ab455fc (runs/route_r6.rst,
+runs/signoff_whole_r6.rst), unless the row names another run.
+
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
-| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | r5 after the threshold-swap ECO, extracted: +7.3 ps at SS in mode func, +815.7 ps in mode shift | runs/signoff_whole_r5.rst (whole sign-off run on r5, commit 3aee317) | met on r5 |
-| hold at FF with 10 ps uncertainty | r5 after the threshold-swap ECO: +4.8 ps at FF in mode func; mode shift -63.0 ps at SS and -55.4 ps at FF on 8 scan-input paths, which the hold ECO (`make eco-hold`) buffers to +30.8 ps in the flow; its detailed route has not yet ended clean (221 M1 and 443 M2 spacing violations that three iterations left) | runs/signoff_whole_r5.rst, runs/eco_hold_r5.rst | open in mode shift |
-| request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` under `signoff run --only bench` | met |
+| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +12.9 ps at SS in mode func after the threshold-swap ECO, extracted | runs/signoff_whole_r6.rst | met on r6 |
+| hold at FF with 10 ps uncertainty | mode func met; mode shift -14.5 ps at FF (-11.7 at SS) on 1 of 30,121 endpoints, scan_in[5] into a register behind the contexts' clock gate, which the flow left untimed in mode shift (r5: -63.0 ps at SS on 8 endpoints) | runs/signoff_whole_r6.rst | open in mode shift |
+| request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` in the whole sign-off run | met |
 | restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles | bench run `latency` | met |
 | one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` | met |
 | starting utilization 50% | 50.0% of a 436.5 x 145.5 um core (3.00:1) | scripts/check_floorplan.py on the place_9 database; runs/rtl_freeze.rst | met |
-| SLVT at most 35% of cells | 5.6% of the 81,781 cells of r5's final netlist | own check on r5, runs/signoff_r5.rst | met |
+| SLVT at most 35% of cells | 5.6% of the 81,798 cells of r6's final netlist | own check on r6 | met |
 | sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside | scripts/check_floorplan.py | met at placement |
 | M1-M7 signal, M8-M9 power only | flow settings and placed database | scripts/check_floorplan.py | met at placement |
-| static IR drop at most 3% per rail | 0.83% (5.81 mV) on VDD and 0.78% on VSS of r5, fed over the M9 pins | runs/signoff_whole_r5.rst | met on r5 |
-| clock-pin slew at TT at most 60 ps (locked limits) | 72.8 ps on 1 of 14,363 register clock pins of r5, the APB reset synchronizer's output flop; the hold ECO's stage gives it a leaf buffer, not yet routed | runs/signoff_whole_r5.rst, runs/eco_hold_r5.rst | open |
-| DRC, LVS and routing on the final GDS and database | all pass on r5 after the threshold-swap ECO (DRC on 132 of 660 windows, as the tool draws them) | runs/signoff_whole_r5.rst | met on r5 |
-| about 50,000 cells (statement of work, section Size; an estimate) | 64,981 synthesized cells with 16 walk slots (65,420 at the freeze); the specification now plans about 65,000 and gives the reason (section Size) | runs/route_12.rst | planned size corrected |
-| port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes, as the locked limits give them; the sdc, constrained and exceptions checks pass on r5 | runs/signoff_r5.rst | met on r5 |
-| outline fixed at RTL freeze (core 436.5 x 145.5 um) | r5's die 438.6 x 147.7 um, 64,783 um2, inside the goal of 64,700 to 64,850 um2 | runs/signoff_whole_r5.rst | met on r5 |
-| routed buses match the bus plan (statement of work, section Bus plan) | all nine buses at least half in their band and with positive slack on r5's final database, after the plan gave two of them the band M3-M7 with its reasons | runs/eco_hold_r5.rst (bus report on r5) | met on r5 against the corrected plan |
+| static IR drop at most 3% per rail | 0.83% (5.81 mV) on VDD and 0.78% on VSS, fed over the M9 pins | runs/signoff_whole_r6.rst | met on r6 |
+| clock-pin slew at TT at most 60 ps (locked limits) | every one of the 14,363 register clock pins within the limit in both modes, after the route-shift stage's two leaf buffers on the APB reset synchronizer (r5: 72.8 ps on one pin) | runs/signoff_whole_r6.rst | met on r6 |
+| DRC, LVS and routing on the final GDS and database | all pass (DRC on 132 of 660 windows, as the tool draws them) | runs/signoff_whole_r6.rst | met on r6 |
+| about 50,000 cells (statement of work, section Size; an estimate) | 65,202 synthesized cells with 16 walk slots; the specification now plans about 65,000 and gives the reason (section Size) | runs/signoff_whole_r6.rst | planned size corrected |
+| port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes, as the locked limits give them; the sdc, constrained and exceptions checks pass | runs/signoff_whole_r6.rst | met on r6 |
+| outline fixed at RTL freeze (core 436.5 x 145.5 um) | die 438.6 x 147.7 um, 64,783 um2, inside the goal of 64,700 to 64,850 um2 | runs/signoff_whole_r6.rst | met on r6 |
+| routed buses match the bus plan (statement of work, section Bus plan) | all nine buses with their planned bits found, at least half their wire in the band and positive slack, against the plan reconciled to the RTL | runs/signoff_whole_r6.rst (bus report on r6) | met on r6 |
 
 The RTL is frozen (runs/rtl_freeze.rst). Three changes have been made since, each for a reason from the
 routed runs and each recorded there: the guest, hypervisor and nested caches copy the accessed row of their
@@ -49,45 +53,46 @@ the fill select was mapped as a chain of eight AO cells on flow_d60e93e's worst 
 `make rtl-equiv`); and the upper-level pLRU bits are one packed vector, since synthesis had named set s
 `upper_lru[63-s]` and the RTL check, which pairs registers by name, reported all 216 of them different.
 
-The current build, r5 (RTL of commit d2906f6, floorplan of commit 9213c8d with the 60 um sensor column,
-clock tree with a buffer every 60 um), routes with no violation: its detailed route ended after 30
-iterations in 4 h 44 min at 12 threads, with a 44.3 GB peak, alone on the machine (runs/route_r5.rst).
-On extracted parasitics it read -43.5 ps setup at SS and -0.2 ps hold at FF, and the threshold-swap ECO
-(`make eco`, flow/eco.tcl), which moves no cell or wire, took it to +6.8 and +5.3 ps.
+## State
 
-The whole sign-off run on that database (`signoff run signoff/pmh.toml --record`, 93 minutes at 12
-cores, runs/signoff_whole_r5.rst) ends in SIGNOFF OPEN: 26 classes pass, among them routing, DRC, LVS,
-gate-level simulation, equivalence, the RTL match, crossings, electrical, IR drop, the SDC and constraint
-checks, the bench and the goals, and only two classes stay open, each a row of `signoff/pending`:
+The block is built by the flow from its committed files alone: r6 went from an empty build folder to the
+GDS in 3 h 21 min on this machine (15 cores, 48 GB), 2 h 21 min of it in a detailed route that ended with
+no violation after 13 iterations at 12 threads (43.7 GB peak). The route-shift stage, new in r6, repairs
+hold in mode shift on the scan inputs' paths and gives slow register clock pins a leaf buffer before the
+detailed route, since every other repair of the flow times mode func only. On extracted parasitics the
+routed database read -44.1 ps setup at SS, and the threshold-swap ECO (`make eco`), which moves no cell or
+wire, took it to +12.9 ps.
 
-- hold in mode shift, -63.0 ps at SS and -55.4 ps at FF on the 8 paths from the scan inputs to the first
-  flops of their chains, which the flow's hold repair (mode func only) never saw;
-- clock-pin slew at TT, 72.8 ps on the APB reset synchronizer's output flop, which hangs on an inner net
-  of the APB tree 73 um from its driver.
+The whole sign-off run on r6's final database (`signoff run signoff/pmh.toml --record`, 45 minutes at 12
+cores) passed 26 classes, among them routing, DRC, LVS, gate-level simulation, equivalence, the RTL match,
+crossings, electrical, IR drop, the SDC and constraint checks, the bench and the goals. The project's own
+checks passed on the same database and netlist: scan shift of all 16 chains, the four-state reset check,
+the clock report, the bus report and the SLVT share, each also failing on its bad input. The clocks class
+failed only because its pending row for the clock-pin slew had nothing left under it, and that row has been
+removed. One item stays open, a row of `signoff/pending`:
 
-The hold and clock ECO (`make eco-hold`: flow/eco_hold.tcl and flow/eco_hold_route.tcl) is the fix for
-both. It inserts 11 hold buffers (+30.8 ps at FF in the flow) and a leaf buffer for the one clock pin,
-and its route now gets past the router's DRT-1231 stop by routing the named net again, but it kept 221 M1
-and 443 M2 spacing violations through three iterations and was stopped. The router's markers put every
-one of them on a clock-tree net that carries the tree's non-default spacing, beside supply rails and pins
-that no reroute can move, so the ECO's route now sets those rules aside and restores them afterwards; that
-change has not been run yet (runs/eco_hold_r5.rst). The ECO is therefore not in the chain to the final
-database yet, and the block is not signed off.
+- hold in mode shift, -14.5 ps at FF on one path from a scan input to a register behind the contexts'
+  clock gate. With scan_en held at 1 the gate's SE is high, and OpenSTA then passes no clock edge through
+  it, so the flow's mode-shift session left the registers behind clock gates untimed while sign-off times
+  them.
 
-The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. `make
-views` with `make views-check` built every hand-off view from r5's final database and read each back
-(runs/views_r5.rst); `make bus-report` passes on it against the bus plan, after the plan gave the new lookup
-and the memory response the band M3-M7 with its reasons (specification, section Bus plan). Release 1.0
-has not been marked, since the block is not signed off and `make signoff` from a clean checkout has not
-been run.
+The hold ECO (`make eco-hold`, flow/eco_hold.tcl and flow/eco_hold_route.tcl) drops that case analysis in
+its session, buffers the scan inputs' paths on the routed database and now lies in the chain to the final
+database (commit eca9885). Its run on r6 and the sign-off after it are recorded in runs/route_r6.rst. Until
+a whole sign-off run passes, the block is not signed off.
+
+The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. The
+hand-off views (`make views`, `make views-check`) were last built and read back from r5's final database
+(runs/views_r5.rst) and have not been built from r6's. Release 1.0 has not been marked, since the block is
+not signed off and `make signoff` has not yet run as one command from a clean checkout.
 
 Earlier builds are recorded in runs/: route_b1 (runs/route_b1.rst, runs/signoff_b1.rst) was the first
 routed database of the row-copy RTL, r3 and r4 (runs/route_r3.rst, runs/route_r4.rst) tried the wider
-sensor column and the one-stage detailed route. Placement repeats exactly at 2, 4 and 8 threads
-(runs/route_r5.rst, runs/repeat_1.rst). About 2 h from an empty folder to the repaired global route and
-the detailed route's 4 h 44 min mean that `make signoff` from a clean checkout does not fit one session
-on this machine (runs/flow_time.rst). Figures that rest on the fakeram abstracts and their typical-only
-timing are estimates.
+sensor column and the one-stage detailed route, and r5 (runs/route_r5.rst, runs/signoff_whole_r5.rst,
+runs/eco_hold_r5.rst) was the first whole sign-off run of the current RTL. Placement repeats exactly at 2,
+4 and 8 threads (runs/route_r5.rst, runs/repeat_1.rst), and r6's clock tree repaired to the same -0.6 ps as
+r5's. Stage times are in runs/flow_time.rst. Figures that rest on the fakeram abstracts and their
+typical-only timing are estimates.
 
 ## Layout of the repository
 
