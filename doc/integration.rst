@@ -154,8 +154,8 @@ routes signals on M2 to M7.
 The block's static IR drop is held to 3% per rail, measured from its M9 pins at the throughput workload's
 activity, with 2.0 mW for each 256x128 macro and 1.2 mW for each 64x256 macro (estimates). The whole 3% of
 the statement of work is taken by the block. The chip grid's drop down to the M9 pins adds to it, so the
-chip's own budget must cover that drop separately. The whole sign-off run on r5 after its threshold ECO
-(runs/signoff_whole_r5.rst) passed the IR-drop check with 0.83% (5.81 mV) on VDD and 0.78% (5.46 mV) on
+chip's own budget must cover that drop separately. The whole sign-off run on r6 after its threshold ECO
+(runs/signoff_whole_r6.rst) passed the IR-drop check with 0.83% (5.81 mV) on VDD and 0.78% (5.46 mV) on
 VSS, and reported a power of 82.2 mW at that activity (runs/signoff.csv), which rests on the estimated
 macro powers.
 
@@ -228,22 +228,20 @@ of a released block.
 Open items
 ----------
 
-The current list, with each figure and its cause, is ``signoff/pending``. Its figures come from r5, the
-current RTL routed on the frozen outline, after the threshold ECO (runs/signoff_r5.rst,
-runs/signoff_whole_r5.rst).
+The current list, with each figure and its cause, is ``signoff/pending``. Its figures come from r6, the
+current RTL built by the flow from an empty build folder, after the threshold ECO
+(runs/signoff_whole_r6.rst).
 
 ======================================== ===================================================== ================
 item                                     figure                                                run
 ======================================== ===================================================== ================
-hold in mode ``shift``                   -63.0 ps at SS, -55.4 ps at FF on 8 paths from a      r5 sign-off
-                                         scan input to its chain's first flop; the hold ECO
-                                         that buffers them has not yet routed clean
-                                         (runs/eco_hold_r5.rst)
-clock-pin slew at TT                     72.8 ps on 1 of 14,363 register clock pins, the APB   r5 sign-off
-                                         reset synchronizer's output flop (limit 60 ps)
-flow time                                ``make signoff`` from a clean checkout not timed;     r5
-                                         about 2 h to the global route and 4 h 44 min of
-                                         detailed route on this machine
+hold in mode ``shift``                   -14.5 ps at FF, -11.7 ps at SS on 1 path, scan_in[5]  r6 sign-off
+                                         into a register behind the contexts' clock gate; the
+                                         hold ECO that buffers it joins the chain
+                                         (runs/route_r6.rst)
+flow time                                ``make signoff`` not yet run as one command from a    r6
+                                         clean checkout; r6's stages took 3 h 21 min to the
+                                         GDS and 45 min of sign-off
 ======================================== ===================================================== ================
 
 During scan shift (mode ``shift``) a chip must therefore not rely on the block's scan inputs at the
