@@ -94,8 +94,35 @@ The threshold-swap ECO read -44.1 ps setup at SS (TNS -597.0 ps) and +0.4 ps hol
 route, took 359 of 419 cells on paths under the margin to SLVT and made 6 cells slower for hold, and ended
 at +12.7 and +5.2 ps. Its figures on r5 were -43.5 ps before and +6.8 ps after.
 
+Hold ECO in the chain
+---------------------
+
+The whole sign-off run on this database (runs/signoff_whole_r6.rst) left one hold miss in mode shift,
+scan_in[5] into ``u_context.load_limit[20]`` at -14.5 ps at FF, a register behind the contexts' clock gate.
+The flow's mode-shift sessions hold scan_en at 1, and an ICG with SE held at 1 passes no clock edge in
+OpenSTA, so that path had no slack in route-shift's session and was never repaired. The hold ECO's session
+now drops the case analysis on scan_en (its repair is held to the scan inputs' paths anyway), and the ECO
+joins the chain between the threshold ECO and final (commit eca9885). ``make eco-hold final gds
+FLOW_BUILD=build/r6``, alone on the machine, 2026-12-24 from 03:13:
+
+=================================== ================== ===================================================
+step                                time, peak memory  result
+=================================== ================== ===================================================
+eco_hold.tcl (repair and placement) 188 s, 5.9 GB      shift hold -2.4 to +37.4 ps at FF in the flow, 5
+                                                       hold buffers, no clock pin over 60 ps at SS, cells
+                                                       moved at most 6.2 um, 16 nets to route again
+route, attempt 1                    184 s, 36.1 GB     DRT-1231 on u_walk_slots.g_slot[5].page[35]/SE;
+                                                       its net (net23319) goes to the reroute list
+route, attempt 2                    1,075 s, 39.0 GB   18 violations after iteration 0, 0 after iteration 1
+final                               182 s, 3.9 GB      +12.8 ps setup at SS, +5.2 ps hold at FF (mode func)
+=================================== ================== ===================================================
+
+The route left the 176 clock-tree nets without their non-default rule while it ran and restored them
+afterwards, as on r5's last attempt. The ECO took 24 minutes in all, against an hour on r5's slower
+machine.
+
 Not done in this record
 -----------------------
 
-The sign-off run and the project's own checks on r6's final database are recorded in
-runs/signoff_whole_r6.rst.
+The sign-off runs and the project's own checks on r6's final databases, before and after the hold ECO,
+are recorded in runs/signoff_whole_r6.rst.

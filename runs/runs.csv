@@ -52,3 +52,4 @@ r5_hold3,r5_eco; hold ECO of mode shift and clock-pin slew ECO; DRT-1231 net rou
 r5_whole,r5_eco final database,whole sign-off run (SIGNOFF OPEN: slack and clocks only),7.3,0.0,-63.0,0,0,34253.8,81781,runs/signoff_whole_r5.rst
 r5_views,r5_eco final database,hand-off views built and read back (views-check PASS),7.3,,,,,,,runs/views_r5.rst
 r6,RTL of d2906f6; flow of a9bd189 (route-shift before the detailed route); empty build folder; THREADS=8,detailed route (13 iterations) and threshold ECO,12.7,0.0,5.2,0,0,34527,,runs/route_r6.rst
+r6_hold,r6 with the hold ECO in the chain (eca9885; scan_en case dropped in its session),hold ECO detailed route (0 violations) and final,12.8,0.0,5.2,0,0,,,runs/route_r6.rst
