@@ -217,35 +217,26 @@ that does not read back, and a figure that cannot be parsed, fail the check. ``m
 it on a copy with a west pin moved to M5 and a setup figure replaced by text, and must fail. The check takes
 about 10 minutes on two threads, most of it in STA.
 
-Both targets were run on r5's final database, the threshold ECO's (runs/views_r5.rst): every view reads
-back, and mode func at the slow corner reads +7.3 ps setup and +18.0 ps hold. Against flat timing the slow
-model is optimistic by 6.7 to 87.7 ps at the inputs (the tlb request inputs by 30.8 to 57.1 ps) and by
-24.4 to 58.5 ps at the outputs, and presetn is 9 ps pessimistic; most of each difference is the derate and
-the port drivers that the model leaves out. Mode shift reads -56.4 ps hold at the slow corner, the open
-scan-input hold miss below. r5 is not signed off, so these are views of its current final database, not
-of a released block.
+Both targets were run on r6's final database, after the hold ECO (runs/signoff_whole_r6.rst): every view
+reads back, and mode func at the slow corner reads +12.9 ps setup and +20.1 ps hold. Against flat timing
+the slow model is optimistic by 6.2 to 86.0 ps at the inputs and by up to 57.7 ps at the outputs, and
+presetn is about 8 ps pessimistic; most of each difference is the derate and the port drivers that the
+model leaves out. Mode shift reads +21.2 ps hold at the slow corner.
 
 Open items
 ----------
 
-The current list, with each figure and its cause, is ``signoff/pending``. Its figures come from r6, the
-current RTL built by the flow from an empty build folder, after the threshold ECO
+The current list, with each figure and its cause, is ``signoff/pending``. It holds one row, the flow time. The
+hold miss in mode shift that r6's first sign-off run found closed after the hold ECO
 (runs/signoff_whole_r6.rst).
 
 ======================================== ===================================================== ================
 item                                     figure                                                run
 ======================================== ===================================================== ================
-hold in mode ``shift``                   -14.5 ps at FF, -11.7 ps at SS on 1 path, scan_in[5]  r6 sign-off
-                                         into a register behind the contexts' clock gate; the
-                                         hold ECO that buffers it joins the chain
-                                         (runs/route_r6.rst)
 flow time                                ``make signoff`` not yet run as one command from a    r6
                                          clean checkout; r6's stages took 3 h 21 min to the
                                          GDS and 45 min of sign-off
 ======================================== ===================================================== ================
-
-During scan shift (mode ``shift``) a chip must therefore not rely on the block's scan inputs at the
-budgeted hold until that item closes; in mode ``func`` the scan inputs are disabled by ``scan_en = 0``.
 
 Three further points are open for integration.
 

@@ -153,5 +153,9 @@ From the empty folder to the GDS took 3 h 21 min, and with the sign-off run abou
 route's iteration 0 left 38,150 violations, about as many as r5's, and took 21 minutes; the router's
 memory grew from 4.9 GB after pin access to 36.5 GB during that iteration, which still keeps anything else
 off the machine beside it. Its six guide-tile iterations (6 to 11) ran on one thread each, 33 minutes in
-all. The hold ECO that now joins the chain adds its own placement and detailed route; its time on r6 is in
-runs/route_r6.rst. ``make signoff`` has not yet run as one command from a clean checkout.
+all. The hold ECO that now joins the chain took 24 minutes on r6 (placement 188 s, a route stopped by
+DRT-1231 after 184 s and a second route of 1,075 s at 39.0 GB), and final and the GDS about 4 minutes more,
+so the stages now take about 3 h 50 min from an empty folder to the GDS and about 4 h 35 min with the
+sign-off run. A sign-off run beside a CI run, the own checks and the views was stopped by the kernel's
+out-of-memory killer, so the sign-off run must have the machine to itself apart from light checks.
+``make signoff`` has not yet run as one command from a clean checkout.

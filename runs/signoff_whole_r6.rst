@@ -106,3 +106,46 @@ limit 35%). The bus report with the patterns reconciled to the RTL (specificatio
 The routed column is the wire of a bus divided by its bits, so a bus that fans out to several tiles
 (the invalidation) reads longer than its planned span, and one whose bits end at nearby registers reads
 shorter.
+
+After the hold ECO
+------------------
+
+The hold ECO then joined the chain and ran on r6 (runs/route_r6.rst), and final and the GDS were written
+again. Three sign-off runs followed on the new final database:
+
+- The first (``--out build/so_r6h``, from 03:41) shared the machine with a CI run, the own checks and the
+  views, and the kernel's out-of-memory killer stopped it (``Out of memory: Killed process 1617 (python3)
+  ... anon-rss:9586344kB``) after its first seven classes had passed. A whole sign-off run needs about
+  24 GB of its own, so it does not share this machine with a CI run and the own checks.
+- The second, alone but for the views check, passed every class it reached up to the timing classes, and
+  its slack class failed only on its pending row::
+
+     FAIL  slack        36 of 37 items passed, 1132 s
+        fail pending/hold/shift/*: nothing fails under the pending row pmh:slack:hold/shift/*: remove the row
+
+  It was stopped there, since its verdict could no longer be a pass, and the row was removed.
+- The third, with ``signoff/pending`` holding only the flow-time row (commit 96fd71b), is the whole run
+  of record for the final database; its verdict is given below.
+
+Worst slacks of the second run, by mode and corner (``build/so_r6h/timing/MODE/CORNER/sta.tsv``):
+
+====== ====== ============ ============
+mode   corner setup (ps)   hold (ps)
+====== ====== ============ ============
+func   SS     +12.9        +19.3
+func   TT     +170.3       +8.0
+func   FF     +220.3       +1.8
+shift  SS     +815.7       +19.3
+shift  TT     +926.0       +8.0
+shift  FF     +984.5       +1.8
+====== ====== ============ ============
+
+The worst hold at FF in both modes is mem_rsp_valid into ``u_mem_port.response_data[25]`` (+1.8 ps). The
+scan inputs' paths now read +20.3 ps at worst in mode shift at FF (scan_in[6] into
+``u_context.load_base[17]``), and scan_in[5] into ``u_context.load_limit[20]`` +27.9 ps, from -14.5 ps.
+
+The own checks passed on the new final database (``make -k scan-shift ... reset-xcheck-bad``, each
+bad-input run failing as it should), and so did ``make views views-check views-check-bad``: every view
+reads back, mode func at the slow corner reads +12.9 ps setup and +20.1 ps hold in STA on the views, and
+against flat timing the slow Liberty is optimistic by 6.2 to 86.0 ps at the inputs and by up to 57.7 ps at
+the outputs, most of it the derate and port drivers that the views leave out.

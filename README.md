@@ -29,7 +29,7 @@ runs/signoff_whole_r6.rst), unless the row names another run.
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
 | core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +12.9 ps at SS in mode func after the threshold-swap ECO, extracted | runs/signoff_whole_r6.rst | met on r6 |
-| hold at FF with 10 ps uncertainty | mode func met; mode shift -14.5 ps at FF (-11.7 at SS) on 1 of 30,121 endpoints, scan_in[5] into a register behind the contexts' clock gate, which the flow left untimed in mode shift (r5: -63.0 ps at SS on 8 endpoints) | runs/signoff_whole_r6.rst | open in mode shift |
+| hold at FF with 10 ps uncertainty | +1.8 ps at FF in both modes after the hold ECO; the scan inputs' paths in mode shift +20.3 ps at worst (before the ECO -14.5 ps on scan_in[5], a register behind a clock gate that the flow left untimed in mode shift) | runs/signoff_whole_r6.rst (second run after the hold ECO) | met on r6 |
 | request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` in the whole sign-off run | met |
 | restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles | bench run `latency` | met |
 | one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` | met |
@@ -63,28 +63,26 @@ detailed route, since every other repair of the flow times mode func only. On ex
 routed database read -44.1 ps setup at SS, and the threshold-swap ECO (`make eco`), which moves no cell or
 wire, took it to +12.9 ps.
 
-The whole sign-off run on r6's final database (`signoff run signoff/pmh.toml --record`, 45 minutes at 12
-cores) passed 26 classes, among them routing, DRC, LVS, gate-level simulation, equivalence, the RTL match,
-crossings, electrical, IR drop, the SDC and constraint checks, the bench and the goals. The project's own
-checks passed on the same database and netlist: scan shift of all 16 chains, the four-state reset check,
-the clock report, the bus report and the SLVT share, each also failing on its bad input. The clocks class
-failed only because its pending row for the clock-pin slew had nothing left under it, and that row has been
-removed. One item stays open, a row of `signoff/pending`:
+The first whole sign-off run on r6's final database (`signoff run signoff/pmh.toml --record`, 45 minutes
+at 12 cores) passed 26 classes, among them routing, DRC, LVS, gate-level simulation, equivalence, the RTL
+match, crossings, electrical, IR drop, the SDC and constraint checks, the bench and the goals, and met the
+clock-pin slew limit on every register. It left one hold miss in mode shift, -14.5 ps at FF on scan_in[5]
+into a register behind the contexts' clock gate. With scan_en held at 1 the gate's SE is high, and OpenSTA
+then passes no clock edge through it, so the flow's mode-shift session had left the registers behind clock
+gates untimed while sign-off times them.
 
-- hold in mode shift, -14.5 ps at FF on one path from a scan input to a register behind the contexts'
-  clock gate. With scan_en held at 1 the gate's SE is high, and OpenSTA then passes no clock edge through
-  it, so the flow's mode-shift session left the registers behind clock gates untimed while sign-off times
-  them.
-
-The hold ECO (`make eco-hold`, flow/eco_hold.tcl and flow/eco_hold_route.tcl) drops that case analysis in
-its session, buffers the scan inputs' paths on the routed database and now lies in the chain to the final
-database (commit eca9885). Its run on r6 and the sign-off after it are recorded in runs/route_r6.rst. Until
-a whole sign-off run passes, the block is not signed off.
+The hold ECO (`make eco-hold`, flow/eco_hold.tcl and flow/eco_hold_route.tcl) now drops that case analysis
+in its session, buffers the scan inputs' paths on the routed database and lies in the chain to the final
+database (commit eca9885). On r6 it placed 5 hold buffers and routed clean in 24 minutes. In the sign-off
+run after it every slack item passed (worst hold +1.8 ps at FF, the scan inputs' paths +20.3 ps), and the
+project's own checks and the hand-off views passed on the new final database. The last pending row for a
+sign-off item has been removed, and the whole run of record on that database is described in
+runs/signoff_whole_r6.rst. The block is signed off only if that run ends in SIGNOFF PASS.
 
 The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. The
-hand-off views (`make views`, `make views-check`) were last built and read back from r5's final database
-(runs/views_r5.rst) and have not been built from r6's. Release 1.0 has not been marked, since the block is
-not signed off and `make signoff` has not yet run as one command from a clean checkout.
+hand-off views (`make views`, `make views-check`) were built from r6's final database after the hold ECO
+and read back (runs/signoff_whole_r6.rst). Release 1.0 has not been marked, since `make signoff` has not
+yet run as one command from a clean checkout (the `flow_time` row of `signoff/pending`).
 
 Earlier builds are recorded in runs/: route_b1 (runs/route_b1.rst, runs/signoff_b1.rst) was the first
 routed database of the row-copy RTL, r3 and r4 (runs/route_r3.rst, runs/route_r4.rst) tried the wider
