@@ -125,7 +125,7 @@ again. Three sign-off runs followed on the new final database:
 
   It was stopped there, since its verdict could no longer be a pass, and the row was removed.
 - The third, with ``signoff/pending`` holding only the flow-time row (commit 96fd71b), is the whole run
-  of record for the final database; its verdict is given below.
+  of record for the final database, given below.
 
 Worst slacks of the second run, by mode and corner (``build/so_r6h/timing/MODE/CORNER/sta.tsv``):
 
@@ -149,3 +149,62 @@ bad-input run failing as it should), and so did ``make views views-check views-c
 reads back, mode func at the slow corner reads +12.9 ps setup and +20.1 ps hold in STA on the views, and
 against flat timing the slow Liberty is optimistic by 6.2 to 86.0 ps at the inputs and by up to 57.7 ps at
 the outputs, most of it the derate and port drivers that the views leave out.
+
+Whole run of record
+-------------------
+
+``signoff run signoff/pmh.toml -D build=build/r6 --out build/so_r6f -j 14 --record``, 2026-12-24 from
+04:27 to 05:22 (3,293 s, 23.2 GB peak), started at commit 96fd71b (later commits during the run changed
+records and the wording of the flow-time row only), alone on the machine, on r6's final database after
+the hold ECO. Its verdict::
+
+   SIGNOFF PASS pmh: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks in the run's order::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  design       14 of 14 items passed, 51 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  placement    4 of 4 items passed, 115 s
+   PASS  crossings    7 of 7 items passed, 124 s
+   PASS  coverage     3 of 3 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 238 s
+   PASS  gatesim      24 of 24 items passed, 406 s
+   PASS  mutants      2 of 2 items passed, 532 s
+   PASS  lvs          7 of 7 items passed, 549 s
+   PASS  power        4 of 4 items passed, 760 s
+   PASS  drc          3 of 3 items passed, 866 s
+   PASS  macros       11 of 11 items passed, 994 s
+   PASS  ir           2 of 2 items passed, 1119 s
+   PASS  parasitics   3 of 3 items passed, 1183 s
+   PASS  electrical   13 of 13 items passed, 1183 s
+   PASS  slack        36 of 36 items passed, 1186 s
+   PASS  corners      11 of 11 items passed, 1186 s
+   PASS  rtl          7 of 7 items passed, 1201 s
+   PASS  exceptions   3 of 3 items passed, 2732 s
+   PASS  clocks       16 of 16 items passed, 2732 s
+   PASS  constrained  19 of 19 items passed, 2732 s
+   PASS  sdc          21 of 21 items passed, 2733 s
+   PASS  routing      6 of 6 items passed, 3250 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+Figures written to runs/signoff.csv: setup slack +12.9 ps (mode func, SS), hold slack +1.8 ps (FF), die
+64,783 um2, cell area 12,734.3 um2, wire 961,096 um, power 82.2 mW at the throughput workload's activity
+(macro powers estimated), bench 1.706 cycles per translation, hit latency 5 cycles and restart latency 4
+cycles. IR drop 0.83% on VDD (5.81 mV) and 0.78% on VSS (5.46 mV), limit 3%. DRC ran on 132 of the die's
+660 windows, as the tool draws them, and did not judge 69,351 markers in 18 rules that stock blocks break
+too. The fakeram macros are black boxes with typical-only timing and estimated power, so paths through
+them, the power and the IR drop are estimates.
+
+The database was built from the committed files alone, one make target at a time, in an empty build
+folder (runs/route_r6.rst). ``make signoff`` has not run as one command from a clean checkout, which is the
+one row left in ``signoff/pending`` (flow_time).

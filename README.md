@@ -6,8 +6,9 @@ credit-based port to the module cache, and answers on four fill ports with trans
 paging-structure caches (guest, hypervisor and nested), each in four 256x128 and one 64x256 SRAM macro,
 hold directory and upper-level entries. The block is one flat level, `pmh`, in ASAP7 at 800 MHz.
 
-The block is **not signed off**. The state of each target is in the table below, and every open item is
-listed in `signoff/pending`.
+The block is **signed off** on run r6: the whole `signoff run signoff/pmh.toml` on its final database ends
+in SIGNOFF PASS (runs/signoff_whole_r6.rst). One item stays open in `signoff/pending`, outside the tool's
+checks: `make signoff` has not yet run as one command from a clean checkout, so release 1.0 is not marked.
 
 ![floorplan](doc/floorplan.png)
 
@@ -22,14 +23,14 @@ r5's final database are drawn lightly over the same floorplan in [doc/layout.png
 
 ## Targets and results
 
-The figures are those of run r6, the whole flow from an empty build folder at commit a9bd189 (RTL of
-commit d2906f6), and of its whole sign-off run at commit ab455fc (runs/route_r6.rst,
-runs/signoff_whole_r6.rst), unless the row names another run.
+The figures are those of run r6, the whole flow from an empty build folder (flow of commit eca9885, RTL
+of commit d2906f6), and of its whole sign-off run of record, SIGNOFF PASS at commit 96fd71b
+(runs/route_r6.rst, runs/signoff_whole_r6.rst), unless the row names another run.
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
 | core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +12.9 ps at SS in mode func after the threshold-swap ECO, extracted | runs/signoff_whole_r6.rst | met on r6 |
-| hold at FF with 10 ps uncertainty | +1.8 ps at FF in both modes after the hold ECO; the scan inputs' paths in mode shift +20.3 ps at worst (before the ECO -14.5 ps on scan_in[5], a register behind a clock gate that the flow left untimed in mode shift) | runs/signoff_whole_r6.rst (second run after the hold ECO) | met on r6 |
+| hold at FF with 10 ps uncertainty | +1.8 ps at FF in both modes after the hold ECO; the scan inputs' paths in mode shift +20.3 ps at worst (before the ECO -14.5 ps on scan_in[5], a register behind a clock gate that the flow left untimed in mode shift) | runs/signoff_whole_r6.rst | met on r6 |
 | request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` in the whole sign-off run | met |
 | restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles | bench run `latency` | met |
 | one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` | met |
@@ -73,11 +74,10 @@ gates untimed while sign-off times them.
 
 The hold ECO (`make eco-hold`, flow/eco_hold.tcl and flow/eco_hold_route.tcl) now drops that case analysis
 in its session, buffers the scan inputs' paths on the routed database and lies in the chain to the final
-database (commit eca9885). On r6 it placed 5 hold buffers and routed clean in 24 minutes. In the sign-off
-run after it every slack item passed (worst hold +1.8 ps at FF, the scan inputs' paths +20.3 ps), and the
-project's own checks and the hand-off views passed on the new final database. The last pending row for a
-sign-off item has been removed, and the whole run of record on that database is described in
-runs/signoff_whole_r6.rst. The block is signed off only if that run ends in SIGNOFF PASS.
+database (commit eca9885). On r6 it placed 5 hold buffers and routed clean in 24 minutes. The whole
+sign-off run on the new final database, alone on the machine (55 minutes at 14 cores), ends in SIGNOFF
+PASS with 28 classes passed and none open, and the project's own checks and the hand-off views pass on the
+same database and netlist (runs/signoff_whole_r6.rst).
 
 The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. The
 hand-off views (`make views`, `make views-check`) were built from r6's final database after the hold ECO
