@@ -18,7 +18,7 @@ hypervisor (blue) and nested (purple) caches each have four directory macros and
 Placement and M1-M4 are blocked in the red sensor keep-out, and the orange outline is the fence of the walk
 slots, contexts and scheduler. Grey shading gives the density of the placed standard cells and orange that
 of the fenced cells. The ticks on the west, east and south edges are the signal pins. The routed layers of
-r5's final database are drawn lightly over the same floorplan in [doc/layout.png](doc/layout.png)
+r6's final database (after the hold ECO) are drawn lightly over the same floorplan in [doc/layout.png](doc/layout.png)
 (`make layout-picture`).
 
 ## Targets and results
