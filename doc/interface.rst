@@ -142,9 +142,10 @@ bits      field
 19        fault stage, 0 for the guest or hypervisor table, 1 for the nested table
 20        page size, 0 for 4 KB and 1 for 2 MB (2 MB only when both the guest and the nested leaf are
           2 MB pages)
-21        writable, the accumulated guest W and the accumulated nested W
+21        writable, the accumulated guest W and the accumulated nested W of the final translation
 22        user, the accumulated guest U
-23        execute disable, the accumulated guest XD or the accumulated nested XD
+23        execute disable, the accumulated guest XD or the accumulated nested XD of the final
+          translation
 24        dirty, the guest leaf's D and the nested leaf's D (the nested D counts as 1 when the thread's
           ``nested_ad`` bit is clear)
 25        hypervisor-managed, the translation came from the hypervisor table without a restart

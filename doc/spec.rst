@@ -173,8 +173,8 @@ The throughput workload (bench run ``workload``) is defined as follows:
   cache, so that the guest leaf is the only table read,
 - each read answered exactly 16 cycles after the edge at which it left the port, with no memory error.
 
-The bench prints ``FIGURE cycles_per_translation`` as the cycles of a window divided by the fills in it,
-where the window excludes the first 16 and the last 16 fills of the timed phase. The limit is 2.0. The same
+The bench prints ``FIGURE cycles_per_translation`` as the cycles from the 17th to the 240th fill of the timed
+phase, divided by 223. The limit is 2.0. The same
 run gives the switching activity for power and IR drop. The run ``workload4k`` is the same workload with 4 KB
 nested pages, which costs a nested leaf read per translation, and its figure is reported without a target.
 

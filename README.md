@@ -6,9 +6,9 @@ credit-based port to the module cache, and answers on four fill ports with trans
 paging-structure caches (guest, hypervisor and nested), each in four 256x128 and one 64x256 SRAM macro,
 hold directory and upper-level entries. The block is one flat level, `pmh`, in ASAP7 at 800 MHz.
 
-The block is **signed off** on run r6: the whole `signoff run signoff/pmh.toml` on its final database ends
-in SIGNOFF PASS (runs/signoff_whole_r6.rst). One item stays open in `signoff/pending`, outside the tool's
-checks: `make signoff` has not yet run as one command from a clean checkout, so release 1.0 is not marked.
+The block is not signed off. It is signed off when one `make signoff` from a clean checkout ends in SIGNOFF
+PASS with the project's own checks passing (statement of work, section Verification and sign-off), and that
+run has not been made. The open items, each with its figure, are in `signoff/pending`.
 
 ![floorplan](doc/floorplan.png)
 
