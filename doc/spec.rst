@@ -144,8 +144,11 @@ cycle where            work
 6     east edge        guest leaf read sampled by the module cache
 ===== ================ ====================================================================================
 
-The hit path takes 5 cycles against the limit of 6, or 6 when a restart redirect takes the guest cache
-first. The restart path takes 4 cycles, counted to the guest cache read, against the limit of 5. Both limits
+The hit path takes 5 cycles against the limit of 6. A restart redirect that takes the cache first adds a
+cycle, and a fill ahead of the new lookup adds one or two. The restart path takes 4 cycles, counted to the
+guest cache read, against the limit of 5. A redirect waits only for the write of a fill, and a fill is
+granted only in a cycle without a redirect. The scheduler serves a redirect that has waited a cycle ahead
+of newer ones, so no redirect waits more than one cycle and the restart path takes at most 5. Both limits
 come from the statement of work, section Targets, and the measured definitions are in the interface
 specification, section Latencies at the ports. An assertion in the RTL holds the internal restart bound.
 
@@ -195,8 +198,11 @@ specification, section Ordering. The mechanisms behind them are these.
   alike.
 - An invalidation of nested entries clears the guest and hypervisor caches as well, because their pointers
   were made through the nested tables.
-- Each cache's port arbiter grants, in priority order, the restart redirect, the new lookup, a fill and a
-  walk lookup. A new lookup that loses waits in decode. A fill holds the port for its read and its write.
+- Each cache's port arbiter grants, in priority order, the restart redirect, a fill that has waited a
+  cycle, a walk lookup that has waited a cycle, the new lookup, a fill and a walk lookup. The waited flags
+  are registered. A fill or walk lookup therefore waits at most one cycle for new lookups, even when a new
+  lookup arrives every cycle. A new lookup that loses waits in decode, and a nested lookup from the entry
+  checker that loses becomes its slot's walk lookup. A fill holds the port for its read and its write.
 - No port holds more than ``NUM_SLOTS`` - 3 slots, so a stalled fill port leaves at least three slots to the
   others.
 

@@ -90,6 +90,9 @@ module pmh_psc #(
   logic                      buffer_xd;
   logic                      buffer_large;
   logic                      buffer_dirty;
+  logic                      buffer_waited;
+  logic                      walk_waited;
+  logic                      port_free;
   logic                      lookup_q;
   logic                      grant_lookup;
   logic                      grant_fill;
@@ -251,18 +254,37 @@ module pmh_psc #(
     end
   end
 
-  // port arbiter: redirect, new lookup, buffered fill, walk lookup
-  assign redirect_ready = ~rst & ~fill_write;
-  assign new_ready = ~rst & ~fill_write & ~redirect_valid;
-  assign walk_ready = ~rst & ~fill_write & ~redirect_valid & ~new_valid & ~buffer_valid;
+  // port arbiter: redirect, waited fill, waited walk lookup, new lookup, fill, walk lookup
+  // The waited flags are flops, so the new lookup's path to the macro inputs gains only an early select.
+  // A fill or walk lookup that loses keeps its request, so each flag implies its valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_waited <= 1'b0;
+      walk_waited <= 1'b0;
+    end else begin
+      buffer_waited <= buffer_valid & ~grant_fill & ~fill_drop;
+      walk_waited <= walk_valid & ~walk_ready;
+    end
+  end
+
+  assign port_free = ~rst & ~fill_write;
+  assign redirect_ready = port_free;
+  assign new_ready = port_free & ~redirect_valid & ~buffer_waited & ~walk_waited;
+  assign walk_ready = port_free & ~redirect_valid & ~buffer_waited & (walk_waited | (~new_valid & ~buffer_valid));
 
   assign grant_lookup = (redirect_valid & redirect_ready) | (new_valid & new_ready) | (walk_valid & walk_ready);
-  assign grant_fill = ~rst & ~fill_write & ~redirect_valid & ~new_valid & buffer_valid;
+  assign grant_fill = port_free & ~redirect_valid & buffer_valid & (buffer_waited | (~walk_waited & ~new_valid));
 
   always_comb begin
     if (redirect_valid) begin
       access_thread = redirect_thread;
       access_page = redirect_page;
+    end else if (buffer_waited) begin
+      access_thread = buffer_thread;
+      access_page = buffer_page;
+    end else if (walk_waited) begin
+      access_thread = walk_thread;
+      access_page = walk_page;
     end else if (new_valid) begin
       access_thread = new_thread;
       access_page = new_page;
@@ -279,7 +301,7 @@ module pmh_psc #(
     if (redirect_valid) begin
       access_slot = redirect_slot;
       access_write = redirect_write;
-    end else if (new_valid) begin
+    end else if (new_valid & ~walk_waited) begin
       access_slot = new_slot;
       access_write = new_write;
     end else begin

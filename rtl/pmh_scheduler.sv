@@ -108,6 +108,8 @@ module pmh_scheduler
   logic [NUM_SLOTS-1:0]           read_above;
   logic [NUM_SLOTS-1:0]           completion_above;
 
+  logic [NUM_SLOTS-1:0]           redirect_waited;
+  logic                           redirect_oldest;
   logic [NUM_PORTS-1:0][1:0]      port_credit;
   grant_t                         read_grant;
   grant_t [NUM_CACHES-1:0]        fill_grant;
@@ -163,7 +165,7 @@ module pmh_scheduler
   end
 
   // one-hot grants select slot fields through and-or multiplexers
-  assign redirect_onehot = round_robin_onehot(redirect_request, 32'(redirect_above));
+  assign redirect_onehot = redirect_oldest ? 32'(redirect_waited) : round_robin_onehot(redirect_request, 32'(redirect_above));
   assign nested_onehot = round_robin_onehot(nested_request, 32'(nested_above));
   assign read_onehot = round_robin_onehot(read_request, 32'(read_above));
   assign completion_onehot = round_robin_onehot(completion_request, 32'(completion_above));
@@ -194,6 +196,21 @@ module pmh_scheduler
   assign redirect_page = redirect_walk.page;
   assign redirect_grant.valid = redirect_valid && redirect_ready;
   assign redirect_grant.slot = redirect_index;
+
+  // a redirect that waited a cycle goes first. Only a fill write holds the redirect back, and a fill is
+  // granted only in a cycle without a redirect, so at most one redirect has waited at any time.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      redirect_waited <= '0;
+    end else begin
+      redirect_waited <= redirect_request[NUM_SLOTS-1:0] & ~redirect_hits;
+    end
+  end
+
+  assign redirect_oldest = |redirect_waited;
+
+  assert property (@(posedge clk) disable iff (rst)
+    $onehot0(redirect_waited));
 
   // nested walk lookup
   assign nested_valid = |nested_request;
