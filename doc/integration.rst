@@ -167,7 +167,8 @@ the core width from the core's west edge and at half the core height, about 174.
 core's south-west corner on the frozen outline. The block has no cells, rows or taps and no M1 to M4
 routing within 3 um of the keep-out, and the blocked region is rounded out to whole rows to the north and
 south. The block's buses cross above the region on M5 to M7 only, since M1 to M4 are blocked there (specification,
-section Bus plan).
+section Bus plan). The abstract leaves exactly this blocked region open on M1 to M4 for the sensor and its
+wiring, and blocks it on M5 to M9.
 
 Hand-off views
 --------------
@@ -182,7 +183,8 @@ view                      how it is built
                           macros have no layout and stay empty cells, to be merged at chip level
 ``pmh.lef``               the pins of ``write_abstract_lef`` on the final database, with every layer from M1 to
                           M9 blocked over the whole die except a window one track wide around each pin, so that
-                          the chip's router can land on the edge pins
+                          the chip's router can land on the edge pins; M1 to M4 are also open over the sensor
+                          keep-out, exactly where the floorplan obstructs them for it
 ``pmh_slow.lib``,         ``write_timing_model`` in mode ``func``, one OpenROAD session a corner with only that
 ``pmh_typical.lib``,      corner's cells loaded, on that corner's SPEF; the ports' driving cells are left out of
 ``pmh_fast.lib``          the constraints, and the clock source latency is set to 0 so that the model holds only
@@ -201,12 +203,16 @@ arcs but not their setup and hold constraints, which stay optimistic by the amou
 below.
 
 ``make views-check`` reads each view back with the tool that takes it and writes ``views/compare.rpt``
-(``scripts/views_check.py``). KLayout reads the GDS. OpenROAD reads the LEF over the kit's technology LEF and
-the three Liberty views. Every signal pin must lie on the die edge and layer of the plan, with no
-obstruction over it, the supply pins must be on M9, and at least 99% of each layer from M1 to M7 must be
-blocked. Each Liberty view must have the ports of the LEF, clock ports ``clk`` and ``pclk``, and setup, hold
-and clock-to-output arcs, the same arcs at every corner. STA reads the netlist, each corner's SPEF into that
-corner and the SDC of each mode, and the report gives the worst setup and hold slack of each.
+(``scripts/views_check.py``). KLayout reads the GDS. OpenROAD reads the LEF over the kit's technology LEF
+and the three Liberty views. Every signal pin must lie on the die edge and layer of the plan, with no
+obstruction over it, and the supply pins must be on M9. Every layer from M1 to M9 must be blocked except
+within one track of a pin and, on M1 to M4, over the sensor keep-out. There the opening must be one
+rectangle that holds the keep-out with its clearance, centred where the settings put it, and reaches past it
+by less than a row on each side. On M5 to M9 the keep-out must be blocked, apart from the windows of the M9
+supply pins that cross it. Each Liberty view must have the ports of the LEF, clock ports ``clk`` and
+``pclk``, and setup, hold and clock-to-output arcs, the same arcs at every corner. STA reads the netlist,
+each corner's SPEF into that corner and the SDC of each mode, and the report gives the worst setup and hold
+slack of each.
 
 The report then compares the slow model with flat timing of the same netlist, SPEF and ``pmh_func.sdc``.
 For each input, the setup constraint of the Liberty view is set against the capture edge less the
@@ -214,14 +220,16 @@ uncertainty less the required time at the port. For each output, the clock-to-ou
 the port's load in the SDC is set against the flat arrival at the port. ``rst_n`` and ``scan_in`` are
 listed but not compared, because their paths end under ``set_max_delay``, which Liberty cannot carry. A view
 that does not read back, and a figure that cannot be parsed, fail the check. ``make views-check-bad`` runs
-it on a copy with a west pin moved to M5 and a setup figure replaced by text, and must fail. The check takes
-about 10 minutes on two threads, most of it in STA.
+it on a copy with a west pin moved to M5, the keep-out closed on M1 to M3 and a setup figure replaced by
+text, and must fail. The check takes about 10 minutes on two threads, most of it in STA.
 
 Both targets were run on r6's final database, after the hold ECO (runs/signoff_whole_r6.rst): every view
 reads back, and mode func at the slow corner reads +12.9 ps setup and +20.1 ps hold. Against flat timing
 the slow model is optimistic by 6.2 to 86.0 ps at the inputs and by up to 57.7 ps at the outputs, and
 presetn is about 8 ps pessimistic; most of each difference is the derate and the port drivers that the
-model leaves out. Mode shift reads +21.2 ps hold at the slow corner.
+model leaves out. Mode shift reads +21.2 ps hold at the slow corner. The abstract of r6 still blocked the sensor
+keep-out on M1 to M4, which the current check fails, and the current abstract has not yet been built from a
+final database.
 
 Open items
 ----------

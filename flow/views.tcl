@@ -34,7 +34,8 @@ proc uncovered_boxes {area windows} {
   return $boxes
 }
 
-# abstract: the pins as built, and every layer up to the supply pins blocked over the whole die
+# abstract: the pins as built, and every layer up to the supply pins blocked over the whole die except the
+# sensor keep-out on the layers that the block keeps free there
 if {$corner eq "abstract"} {
   load_design 6_final.odb
   write_abstract_lef -bloat_occupied_layers $views/pmh.lef.tmp
@@ -43,6 +44,24 @@ if {$corner eq "abstract"} {
   set area [list 0 0 [expr {[$die xMax] - [$die xMin]}] [expr {[$die yMax] - [$die yMin]}]]
   set micron [$block getDbUnitsPerMicron]
   set top_level [[[ord::get_db_tech] findLayer $::env(SUPPLY_PIN_LAYER)] getRoutingLevel]
+
+  # the sensor keep-out stays open on the layers that the floorplan obstructs over it, because the sensor and
+  # its wiring there belong to the chip
+  set keep_out {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$obstruction getInstance] ne "NULL" || [[$box getTechLayer] getName] ni $::env(SENSOR_BLOCKED_LAYERS)} {
+      continue
+    }
+    dict lappend keep_out [[$box getTechLayer] getName] [list \
+      [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+      [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+  }
+  foreach layer_name $::env(SENSOR_BLOCKED_LAYERS) {
+    if {![dict exists $keep_out $layer_name]} {
+      error "6_final.odb has no routing obstruction over the sensor keep-out on $layer_name"
+    }
+  }
 
   # the writer blocks the bounding box of each used layer, which covers the edge pins; each pin keeps
   # a track of room on every side instead, so that the chip's router can land on it
@@ -53,6 +72,9 @@ if {$corner eq "abstract"} {
     }
     set room [$layer getPitch]
     set windows {}
+    if {[dict exists $keep_out [$layer getName]]} {
+      set windows [dict get $keep_out [$layer getName]]
+    }
     foreach bterm [$block getBTerms] {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {

@@ -10,8 +10,6 @@ CORNERS = ("slow", "typical", "fast")
 COMPARED_CORNER = "slow"
 MODES = ("func", "shift")
 PLAN_EDGES = ("west", "east", "south")
-# the pin windows take a small share of each layer, so anything less means a layer is left open
-BLOCKED_SHARE_MIN = 0.99
 failures = []
 
 
@@ -89,6 +87,28 @@ def union_area(boxes):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def open_boxes(area, boxes):
+    """The parts of the area that no box covers, as rectangles in slabs across x."""
+    xs = sorted({area[0], area[2]} | {min(max(x, area[0]), area[2]) for box in boxes for x in (box[0], box[2])})
+    pieces = []
+    for x0, x1 in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= x0 and box[2] >= x1)
+        y = area[1]
+        for y0, y1 in spans:
+            if y0 > y:
+                pieces.append((x0, y, x1, min(y0, area[3])))
+            y = max(y, y1)
+            if y >= area[3]:
+                break
+        if y < area[3]:
+            pieces.append((x0, y, x1, area[3]))
+    return [piece for piece in pieces if piece[0] < piece[2] and piece[1] < piece[3]]
+
+
+def box_area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
 
 
 # liberty
@@ -209,6 +229,18 @@ def interpolate(table, load):
 
 OPENROAD_SCRIPT = """
 read_lef {tech_lef}
+read_lef {cell_lef}
+foreach layer [[ord::get_db_tech] getLayers] {{
+  if {{[$layer getType] eq "ROUTING"}} {{
+    puts "LAYER [$layer getName] [$layer getRoutingLevel] [$layer getPitch]"
+  }}
+}}
+foreach lib [[ord::get_db] getLibs] {{
+  set site [$lib findSite {site}]
+  if {{$site ne "NULL"}} {{
+    puts "SITE [$site getHeight]"
+  }}
+}}
 read_lef {views}/pmh.lef
 set master [[ord::get_db] findMaster pmh]
 if {{$master eq "NULL"}} {{
@@ -404,7 +436,11 @@ def main():
     tech_lef = setting("TECH_LEF")
     plan_layers = {edge: setting(f"PIN_LAYERS_{edge.upper()}").split() for edge in PLAN_EDGES}
     supply_layer = setting("SUPPLY_PIN_LAYER")
-    blocked_top = int(setting("SIGNAL_MAX_LAYER").lstrip("M"))
+    keep_out_layers = setting("SENSOR_BLOCKED_LAYERS").split()
+    sensor = {name: number(setting(name), name) for name in ("CORE_MARGIN_UM", "SENSOR_SIZE_UM", "SENSOR_CLEARANCE_UM",
+                                                            "SENSOR_X_FRACTION", "SENSOR_Y_FRACTION")}
+    if None in sensor.values():
+        stop("the sensor settings are not numbers")
     for name in ("SLOW_LIBS", "TYPICAL_LIBS", "FAST_LIBS", "MACRO_LIBS"):
         setting(name)
     openroad = os.environ.get("OPENROAD", "openroad").split()
@@ -441,7 +477,8 @@ def main():
         gds_box = None
 
     variables = {"slow": "SLOW_LIBS", "typical": "TYPICAL_LIBS", "fast": "FAST_LIBS"}
-    script = OPENROAD_SCRIPT.format(tech_lef=tech_lef, views=views, corners=" ".join(CORNERS))
+    script = OPENROAD_SCRIPT.format(tech_lef=tech_lef, cell_lef=setting("SC_LEFS").split()[0], site=setting("SITE"),
+                                    views=views, corners=" ".join(CORNERS))
     records = {"openroad": finish_tool(*run_tool(openroad + ["-no_init", "-no_splash", "-exit", "-threads", "1"],
                                                  script, work, "openroad"), "openroad")}
 
@@ -493,19 +530,65 @@ def main():
             pin = pins.get(supply)
             if not pin or pin["signal"] != use or {layer for layer, box in pin["boxes"]} != {supply_layer}:
                 fail(f"pmh.lef: no {use} pin {supply} on {supply_layer} alone")
-        shares = []
-        for level in range(1, blocked_top + 1):
-            layer = f"M{level}"
-            share = union_area(obstructions.get(layer, [])) / (width * height)
-            shares.append(share)
-            if share < BLOCKED_SHARE_MIN:
-                fail(f"pmh.lef: obstructions cover {100 * share:.2f}% of the die on {layer}, under "
-                     f"{100 * BLOCKED_SHARE_MIN:.0f}%")
+
+        # the sensor keep-out with its clearance, where the floorplan puts it; the floorplan rounds the blocked
+        # region out to whole rows, so the opening may reach past it by less than a row on each side
+        layers = {record[1]: (int(record[2]), int(record[3])) for record in records_openroad
+                  if len(record) == 4 and record[0] == "LAYER"}
+        rows = [int(record[1]) for record in records_openroad if len(record) == 2 and record[0] == "SITE"]
+        if supply_layer not in layers or not rows:
+            fail(f"openroad gives no routing layer {supply_layer} or no site height")
+        margin = sensor["CORE_MARGIN_UM"] * micron
+        reach = (sensor["SENSOR_SIZE_UM"] / 2 + sensor["SENSOR_CLEARANCE_UM"]) * micron
+        centre = (margin + sensor["SENSOR_X_FRACTION"] * (width - 2 * margin),
+                  margin + sensor["SENSOR_Y_FRACTION"] * (height - 2 * margin))
+        keep_out = tuple(round(value) for value in (centre[0] - reach, centre[1] - reach, centre[0] + reach,
+                                                     centre[1] + reach))
+        row = rows[0] if rows else 0
+        die = (0, 0, width, height)
+        openings = []
+        for layer, (level, pitch) in sorted(layers.items(), key=lambda item: item[1][0]):
+            if supply_layer not in layers or level > layers[supply_layer][0]:
+                continue
+            covered = obstructions.get(layer, [])
+            windows = [(max(0, x0 - pitch), max(0, y0 - pitch), min(width, x1 + pitch), min(height, y1 + pitch))
+                       for pin in pins.values() for pin_layer, (x0, y0, x1, y1) in pin["boxes"] if pin_layer == layer]
+            pieces = open_boxes(die, covered)
+            inside = [piece for piece in pieces if overlaps(piece, keep_out)]
+            allowed = list(windows)
+            if layer in keep_out_layers:
+                if not inside:
+                    fail(f"pmh.lef: the sensor keep-out is obstructed on {layer}")
+                    continue
+                opening = (min(piece[0] for piece in inside), min(piece[1] for piece in inside),
+                           max(piece[2] for piece in inside), max(piece[3] for piece in inside))
+                reaches = (keep_out[0] - opening[0], keep_out[1] - opening[1], opening[2] - keep_out[2],
+                           opening[3] - keep_out[3])
+                if sum(box_area(piece) for piece in inside) != box_area(opening) or min(reaches) < -1 \
+                        or max(reaches) >= row:
+                    fail(f"pmh.lef: the opening on {layer} over the sensor keep-out is "
+                         + " ".join(f"{value / micron:.3f}" for value in opening) + ", not one rectangle from "
+                         + " ".join(f"{value / micron:.3f}" for value in keep_out) + " rounded out to whole rows")
+                openings.append((layer, opening))
+                allowed.append(opening)
+            else:
+                # a supply strap that crosses the keep-out keeps its pin window there
+                left_open = union_area(covered + windows + [keep_out]) - union_area(covered + windows)
+                if left_open > 0:
+                    fail(f"pmh.lef: {layer} is open over {left_open / micron ** 2:.2f} um2 of the sensor keep-out "
+                         f"outside the pin windows")
+            left_open = box_area(die) - union_area(covered + allowed)
+            if left_open > 0:
+                fail(f"pmh.lef: {layer} is open over {left_open / micron ** 2:.2f} um2 outside the pin windows"
+                     + (" and the sensor keep-out" if layer in keep_out_layers else ""))
         signal_pins = sum(edge_counts.values())
         lines.append(f"pmh.lef       openroad: {signal_pins} signal pins on the plan's edges and layers ("
                      + ", ".join(f"{edge} {edge_counts[edge]} on {' '.join(plan_layers[edge])}" for edge in PLAN_EDGES)
-                     + f"), VDD and VSS on {supply_layer}, M1-M{blocked_top} blocked over at least "
-                     f"{100 * min(shares):.2f}% of the die")
+                     + f"), VDD and VSS on {supply_layer}, M1-{supply_layer} blocked except a track around each pin")
+        for layer, opening in openings:
+            lines.append(f"pmh.lef       openroad: {layer} open over the sensor keep-out, "
+                         f"{(opening[2] - opening[0]) / micron:.3f} x {(opening[3] - opening[1]) / micron:.3f} um "
+                         f"from ({opening[0] / micron:.3f}, {opening[1] / micron:.3f})")
 
     lef_signals = {name: pin["direction"] for name, pin in pins.items() if pin["signal"] not in ("POWER", "GROUND")}
     arc_sets = {}
