@@ -1,8 +1,8 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: model-test cases-check bench-check function-check reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad \
-	rtl-equiv rtl-equiv-bad
+.PHONY: model-test cases-check bench-check function-check reset-xcheck reset-xcheck-bad reset-xcheck-netlist \
+	reset-xcheck-netlist-bad scan-shift scan-shift-bad rtl-equiv rtl-equiv-bad
 
 # reference model and its generated cases
 model-test:
@@ -26,6 +26,14 @@ reset-xcheck:
 
 reset-xcheck-bad:
 	$(PYTHON) scripts/reset_xcheck --bad
+
+# the same on the final netlist with the kit's cell models; its bad copy feeds the fill ports' valid flops
+# from their own outputs
+reset-xcheck-netlist: $(FLOW_BUILD)/6_final.v
+	$(PYTHON) scripts/reset_xcheck --netlist $(FLOW_BUILD)/6_final.v --out $(FLOW_BUILD)/reset_xcheck
+
+reset-xcheck-netlist-bad: $(FLOW_BUILD)/6_final.v
+	$(PYTHON) scripts/reset_xcheck --netlist $(FLOW_BUILD)/6_final.v --bad --out $(FLOW_BUILD)/reset_xcheck
 
 # RTL changes after the freeze that keep the function, proved against the revision before them
 RTL_EQUIV_BASE ?= 2d0b9a9

@@ -120,8 +120,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off function group on the RTL (lock, design, bench, coverage, mutants), the model's
-tests and a regeneration check of the cases, the four-state reset check and its check on a bad copy,
-and the flow through placement with `scripts/check_floorplan.py` and `signoff run --early` on the placed
-database. `make signoff` builds every stage to GDS, runs the own checks on the final database and netlist
-(scan shift simulation of every chain, clock skew and insertion report, bus report, four-state reset
-check, each with its run on a bad input) and then the whole sign-off.
+tests and a regeneration check of the cases, the four-state reset check on the RTL and its check on a bad
+copy, and the flow through placement with `scripts/check_floorplan.py` and `signoff run --early` on the
+placed database. `make signoff` builds every stage to GDS, runs the own checks on the final database and
+netlist (scan shift simulation of every chain, clock skew and insertion report, bus report, four-state
+reset check of `6_final.v` with the kit's cell models and the testbench's macro models, each with its run
+on a bad input) and then the whole sign-off.
