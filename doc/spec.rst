@@ -576,23 +576,32 @@ Verification
 The reference model gives the expected fill word of each request in a test case. The self-checking bench
 drives the ports, matches fills by port and tag, and runs the following tests.
 
-=============== ===========================================================================================
-run             content
-=============== ===========================================================================================
-basic           guest walks from cold and warm caches, 4 KB and 2 MB guest and nested pages, all ports
-faults          each fault code at each level and stage, fault precedence, accessed and dirty rules
-hypervisor      protected ranges, hypervisor-table walks, restarts, redirects against new lookups
-workload        the throughput workload, ``FIGURE cycles_per_translation``
-latency         ``FIGURE hit_latency_cycles`` and ``FIGURE restart_latency_cycles`` with no competing walk
-invalidate      the three invalidations and context loads against walks in flight
-backpressure    fill ports held not ready, the slot limit per port, few memory credits
-errors          memory error responses, parity flips and counters, reserved commands, refused APB
-                accesses
-core_reset      a core reset alone in mid-traffic and against a pending command, a request in the first
-                cycle after it
-apb_reset       an APB reset alone during a context transfer, an access in the first cycle after it
-workload4k      the throughput workload with 4 KB nested pages, reported without a target
-=============== ===========================================================================================
+================= ===========================================================================================
+run               content
+================= ===========================================================================================
+basic             guest walks from cold and warm caches, 4 KB and 2 MB guest and nested pages, all ports
+faults            each fault code at each level and stage, fault precedence, accessed and dirty rules
+hypervisor        protected ranges, hypervisor-table walks, restarts, redirects against new lookups
+workload          the throughput workload, ``FIGURE cycles_per_translation``
+latency           ``FIGURE hit_latency_cycles`` and ``FIGURE restart_latency_cycles`` with no competing walk
+invalidate        the three invalidations and context loads against walks in flight
+backpressure      fill ports held not ready, the slot limit per port, few memory credits, then the three
+                  tests below
+stalled_ack       an invalidation or reserved command on a held fill port with 3 to 6 walks completed behind
+                  it, translates on the other three ports
+second_ack        a second invalidation or reserved command on a held fill port while the first
+                  acknowledgement waits
+two_stalled_ports fill ports 0 and 1 held with 30 translates each, 20 translates on each of ports 2 and 3
+errors            memory error responses, parity flips and counters, reserved commands, refused APB accesses
+core_reset        a core reset alone in mid-traffic and against a pending command, a request in the first
+                  cycle after it
+apb_reset         an APB reset alone during a context transfer, an access in the first cycle after it
+workload4k        the throughput workload with 4 KB nested pages, reported without a target
+================= ===========================================================================================
+
+Sign-off takes at most twelve bench runs, so ``stalled_ack``, ``second_ack`` and ``two_stalled_ports`` run at
+the end of ``backpressure``. Each can also be selected alone, and it then follows the workload case, which
+warms the caches.
 
 The flow adds the floorplan check on the placed database (utilization, keep-out, pin sides, macro
 orientation, chains, routing layers), placed timing, and the synthesis size against the table above.

@@ -1638,6 +1638,226 @@ module pmh_tb;
     return -1;
   endfunction
 
+  // stalled fill ports
+
+  bit          chosen_tag [4][256];
+
+  task automatic clear_chosen_tags();
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 256; t++) chosen_tag[p][t] = 1'b0;
+    end
+  endtask
+
+  // a tag that is not in the case, not outstanding and not yet given to a queued request
+  task automatic take_fresh_tag(input int p, output int tag);
+    tag = -1;
+    for (int t = 255; t >= 0 && tag < 0; t--) begin
+      if (!tag_used[p][t] && !pending[p][t] && !chosen_tag[p][t]) tag = t;
+    end
+    if (tag < 0) fail($sformatf("no free tag on port %0d", p));
+    chosen_tag[p][tag] = 1'b1;
+  endtask
+
+  task automatic queue_line_copy(input int p, input int line, output int id);
+    int tag;
+    logic [95:0] word;
+    logic [95:0] expect_word;
+    take_fresh_tag(p, tag);
+    word = request_line[line][95:0];
+    word[70:63] = 8'(tag);
+    expect_word = expected_line[line][95:0];
+    expect_word[7:0] = 8'(tag);
+    queue_extra(p, word, expect_word, -1, 1'b0, id);
+  endtask
+
+  // copies of port p's case lines from its k-th line on, so the ids of one call are consecutive
+  task automatic queue_port_translates(input int p, input int first_line, input int count, output int first_id);
+    int id;
+    first_id = extra_count;
+    for (int k = 0; k < count; k++) queue_line_copy(p, port_lines[p][(first_line + k) % port_lines[p].size()], id);
+  endtask
+
+  task automatic queue_command(input int p, input int command, input logic [56:0] address, output int id);
+    int tag;
+    logic [95:0] word;
+    logic [95:0] expect_word;
+    take_fresh_tag(p, tag);
+    word = translate_word(address, 3'(2 * p), 3'b000, 8'(tag), 3'(command));
+    expect_word = ack_fill(8'(tag), 3'(2 * p));
+    if (command >= 4) expect_word[15:12] = 4'd7;
+    queue_extra(p, word, expect_word, -1, 1'b0, id);
+  endtask
+
+  task automatic wait_answers(input int first_id, input int count, input int limit, input string what);
+    int answered;
+    for (int i = 0; ; i++) begin
+      answered = 0;
+      for (int k = 0; k < count; k++) answered += int'(extra_done[first_id + k]);
+      if (answered == count) return;
+      if (i == limit) break;
+      @(posedge clk);
+    end
+    show_state();
+    fail($sformatf("%s: %0d of %0d answered within %0d cycles", what, answered, count, limit));
+  endtask
+
+  // fill_ready follows hold_fill_port one edge later
+  task automatic hold_fill_ports(input logic [3:0] ports);
+    for (int p = 0; p < 4; p++) hold_fill_port[p] = ports[p];
+    wait_cycles(2);
+  endtask
+
+  // walks of port p complete behind its held fill port, two fills in its queue and the rest in their slots
+  task automatic park_walks(input int p, input int count, output int first_id);
+    queue_port_translates(p, 4, count, first_id);
+    wait_cycles(100);
+    wait_memory_quiet();
+    if (offering[p] || extra_queue[p].size() != 0)
+      fail($sformatf("port %0d did not take %0d translates while its fill port was held", p, count));
+    if (!fill_valid[p]) fail($sformatf("port %0d offers no fill after %0d walks completed", p, count));
+  endtask
+
+  function automatic logic [56:0] warm_address(input int p);
+    return request_line[port_lines[p][0]][56:0];
+  endfunction
+
+  // the directory entries of the warm-up lines lie in distinct sets, so after a whole clear each of the
+  // twelve copies makes at least two reads, and after an address clear of one of them that one does
+  function automatic int least_reads(input int command, input int count);
+    if (command == 2 || command == 3) return 2 * count;
+    if (command == 1) return count + 1;
+    return count;
+  endfunction
+
+  task automatic check_stalled_ack();
+    for (int round = 0; round < 7; round++) begin
+      int p;
+      int count;
+      int command;
+      int parked;
+      int ack;
+      int others;
+      int first;
+      longint reads_before;
+      longint reads;
+      p = round % 4;
+      count = 3 + round % 4;
+      command = round + 1;
+      clear_chosen_tags();
+      hold_fill_ports(4'(1 << p));
+      park_walks(p, count, parked);
+
+      queue_command(p, command, warm_address((p + 1) % 4), ack);
+      reads_before = memory_requests;
+      wait_cycles(20);
+      others = extra_count;
+      for (int q = 1; q < 4; q++) queue_port_translates((p + q) % 4, 0, 4, first);
+      wait_answers(others, 12, 1000, $sformatf("other ports after command %0d on port %0d, whose fill port is held with %0d walks done",
+                                               command, p, count));
+      reads = memory_requests - reads_before;
+      if (reads < least_reads(command, 12))
+        note_error($sformatf("command %0d on held port %0d: the 12 later walks made %0d reads, so it was not carried out at once",
+                             command, p, reads));
+
+      hold_fill_ports(4'b0);
+      wait_answers(parked, count, 500, $sformatf("fills of port %0d after its fill port was released", p));
+      wait_answers(ack, 1, 500, $sformatf("acknowledgement of command %0d after port %0d took its fills", command, p));
+      while (outstanding != 0) @(posedge clk);
+      $display("cycle %0d: command %0d on held port %0d with %0d walks done, other ports served, %0d reads",
+               cycle, command, p, count, reads);
+    end
+  endtask
+
+  // a second command that is answered by an acknowledgement waits on its own port while the first
+  // acknowledgement waits for the held fill port
+  task automatic check_second_ack();
+    int first_command [3];
+    int second_command [3];
+    first_command = '{1, 4, 2};
+    second_command = '{2, 1, 6};
+    for (int round = 0; round < 3; round++) begin
+      int p;
+      int parked;
+      int first_ack;
+      int second_ack;
+      int others;
+      int first;
+      longint reads_before;
+      longint reads;
+      p = (round + 2) % 4;
+      clear_chosen_tags();
+      hold_fill_ports(4'(1 << p));
+      park_walks(p, 2, parked);
+
+      queue_command(p, first_command[round], warm_address((p + 1) % 4), first_ack);
+      reads_before = memory_requests;
+      wait_cycles(20);
+      queue_command(p, second_command[round], warm_address((p + 2) % 4), second_ack);
+      wait_cycles(60);
+      others = extra_count;
+      for (int q = 1; q < 4; q++) queue_port_translates((p + q) % 4, 0, 2, first);
+      wait_answers(others, 6, 1000, $sformatf("other ports after commands %0d and %0d on port %0d, whose fill port is held",
+                                              first_command[round], second_command[round], p));
+      reads = memory_requests - reads_before;
+      if (reads < least_reads(first_command[round], 6))
+        note_error($sformatf("command %0d on held port %0d: the 6 later walks made %0d reads, so it was not carried out at once",
+                             first_command[round], p, reads));
+
+      hold_fill_ports(4'b0);
+      wait_answers(parked, 2, 500, $sformatf("fills of port %0d after its fill port was released", p));
+      wait_answers(first_ack, 2, 500, $sformatf("acknowledgements of commands %0d and %0d after port %0d took its fills",
+                                                first_command[round], second_command[round], p));
+      while (outstanding != 0) @(posedge clk);
+      $display("cycle %0d: commands %0d and %0d on held port %0d, other ports served, acknowledgements in order",
+               cycle, first_command[round], second_command[round], p);
+    end
+  endtask
+
+  // two held fill ports fill the slots with completed walks, and the two ports that take their fills
+  // must still be served, with memory answering 1 to 24 cycles after each read
+  task automatic check_two_stalled_ports();
+    int saved_latency;
+    int saved_spread;
+    bit saved_order;
+    int held;
+    int served;
+    int first;
+    saved_latency = memory_latency;
+    saved_spread = memory_spread;
+    saved_order = out_of_order;
+    memory_latency = 1;
+    memory_spread = 23;
+    out_of_order = 1'b1;
+    clear_chosen_tags();
+    hold_fill_ports(4'b0011);
+    queue_port_translates(0, 4, 30, held);
+    queue_port_translates(1, 4, 30, first);
+    wait_cycles(600);
+
+    queue_port_translates(2, 4, 20, served);
+    queue_port_translates(3, 4, 20, first);
+    wait_answers(served, 40, 3000, "ports 2 and 3 while fill ports 0 and 1 are held with 30 translates each");
+    $display("cycle %0d: ports 2 and 3 answered all 40 translates while fill ports 0 and 1 were held", cycle);
+
+    hold_fill_ports(4'b0);
+    wait_answers(held, 60, 3000, "ports 0 and 1 after their fill ports were released");
+    while (outstanding != 0) @(posedge clk);
+    memory_latency = saved_latency;
+    memory_spread = saved_spread;
+    out_of_order = saved_order;
+  endtask
+
+  task automatic run_stalled_ports();
+    traffic_on = 1'b1;
+    wait_all_done();
+    traffic_on = 1'b0;
+    case (test_name)
+      "stalled_ack": check_stalled_ack();
+      "second_ack": check_second_ack();
+      "two_stalled_ports": check_two_stalled_ports();
+    endcase
+  endtask
+
   // runs
 
   task automatic run_plain();
@@ -1825,6 +2045,12 @@ module pmh_tb;
     $display("ports beside port %0d answered all %0d requests while it was held", held, others);
     hold_fill_port[held] = 1'b0;
     wait_all_done();
+
+    // sign-off takes at most twelve bench runs, so the stalled-port tests also run here
+    traffic_on = 1'b0;
+    check_stalled_ack();
+    check_second_ack();
+    check_two_stalled_ports();
   endtask
 
   task automatic run_core_reset();
@@ -1936,6 +2162,9 @@ module pmh_tb;
         "errors": case_name = "caches";
         "stress": case_name = "basic";
         "backpressure": case_name = "workload";
+        "stalled_ack": case_name = "workload";
+        "second_ack": case_name = "workload";
+        "two_stalled_ports": case_name = "workload";
         "core_reset": case_name = "basic";
         "apb_reset": case_name = "basic";
         default: case_name = test_name;
@@ -1991,6 +2220,7 @@ module pmh_tb;
       "latency": run_latency();
       "invalidate": run_invalidate();
       "backpressure": run_backpressure();
+      "stalled_ack", "second_ack", "two_stalled_ports": run_stalled_ports();
       "errors": run_errors();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
