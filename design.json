@@ -60,11 +60,11 @@
       "+test=faults +fill_ready=70 +buffers=5 +seed=11",
       "+test=hypervisor +ooo +seed=5",
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=restart_order",
       "+test=invalidate +latency=4",
-      "+test=backpressure +fill_ready=80 +seed=3",
+      "+test=backpressure +fill_ready=80 +seed=3 +then=cold_walk",
       "+test=errors",
-      "+test=core_reset",
+      "+test=core_reset +then=reset_request",
       "+test=apb_reset",
       "+test=workload4k",
       "+test=stress +case=workload4k +ooo +fill_ready=60 +buffers=2 +latency=24 +in_flight=16 +max_latency=1500 +seed=9"

@@ -592,7 +592,17 @@ core_reset      a core reset alone in mid-traffic and against a pending command,
                 cycle after it
 apb_reset       an APB reset alone during a context transfer, an access in the first cycle after it
 workload4k      the throughput workload with 4 KB nested pages, reported without a target
+cold_walk       a walk of a thread with nothing cached, against directory hits offered on every port in
+                every cycle, answered within 2,000 cycles, with its first read within 500
+reset_request   a context load whose request stays high through a short core reset started 10 ns before
+                to 10 ns after the write, and the core armed after both resets together
+restart_order   two restarts 1 or 2 edges apart behind a guest directory fill, each within the restart
+                limit of 5
 =============== ===========================================================================================
+
+The last three tests run after the case of another test, in its run (``+then=NAME``), because the
+sign-off bench takes at most twelve runs. Run ``backpressure`` is followed by ``cold_walk``, ``core_reset``
+by ``reset_request`` and ``latency`` by ``restart_order``, and each can also run alone as ``+test=NAME``.
 
 The flow adds the floorplan check on the placed database (utilization, keep-out, pin sides, macro
 orientation, chains, routing layers), placed timing, and the synthesis size against the table above.

@@ -1243,6 +1243,44 @@ def build_latency(case):
         case.barrier(check=True)
         case.request(2, guest_upper_va(upper_sets.index(0x3E), tag), gap=gap, port=3, note="guest way 1 hit")
 
+    # two restarts and a guest directory fill that meet at the guest cache. Threads 4 and 5 restart from
+    # a cached hypervisor directory entry to a cached guest directory entry, and thread 6 misses in the
+    # guest directory cache under a cached upper-level entry, so its level-2 answer fills the guest cache.
+    # The bench run restart_order replays the last barrier with its own memory timing.
+    pair = []
+    for thread, l5 in ((4, 0x31), (5, 0x32)):
+        vm = case.vm(thread << 32 | 0x0040_0000, table_large=True, data_gpa=0x1_0000_0000_0000 | thread << 32)
+        guest, hypervisor = vm.tables(), vm.tables()
+        va = va_of(l5, 0x13, 0x25, 0x37, 0x40)
+        for page in range(3):
+            guest.map_4k(va + (page << 12), vm.data())
+        hypervisor.map_4k(va, vm.data(), LEAF | RESTART)
+        hypervisor.map_4k(va + 0x1000, vm.data())
+        case.contexts[thread] = Context(valid=True, hyp_enable=True, guest_root=guest.root,
+                                        hyp_root=hypervisor.root, nested_root=vm.nested.root,
+                                        base=va >> 12, limit=(va >> 12) + 1)
+        notes[thread] = "Range of two pages; the first page's hypervisor leaf has R set (restart pair)."
+        pair.append((thread, va))
+    vm6 = case.vm(6 << 32 | 0x0040_0000, table_large=True, data_gpa=0x1_0000_0000_0000 | 6 << 32)
+    g6 = vm6.tables()
+    warm6 = va_of(0x33, 0x14, 0x26, 0x38, 0x41)
+    cold6 = warm6 + (1 << 21)
+    g6.map_4k(warm6, vm6.data())
+    g6.map_4k(cold6, vm6.data())
+    case.contexts[6] = Context(valid=True, guest_root=g6.root, nested_root=vm6.nested.root)
+    notes[6] = "Guest table with two directory entries under one upper-level entry (restart pair)."
+
+    # the warm-up walks share nested entries, so its reads depend on their order and are not checked
+    case.barrier()
+    for thread, va in pair:
+        case.request(thread, va + 0x2000, gap=0, note="restart pair guest warm-up")
+        case.request(thread, va + 0x1000, gap=0, note="restart pair hypervisor warm-up")
+    case.request(6, warm6, gap=0, note="restart pair upper-level warm-up")
+    case.barrier(check=True)
+    restart_pair = [case.request(thread, va, gap=0, port=port, note="restart pair")
+                    for port, (thread, va) in enumerate(pair)]
+    restart_pair.append(case.request(6, cold6, gap=0, port=2, note="restart pair directory fill"))
+
     case.about = [
         "Latency probes, all on port 0. Line 1 fills the guest directory entry, and line 2 (hit",
         "probe) is then a directory hit whose only table read is the guest leaf. Lines 3 and 4",
@@ -1267,8 +1305,13 @@ def build_latency(case):
         "The last part fills two tags in guest upper-level set 0x3e and then hits the tag in way 1",
         "alone in four barriers, whose requests start 0, 1, 0 and 1 cycles after the release, so",
         "that the way's valid bit is read at both parities of the cycle count.",
+        "",
+        "The last two barriers are the restart pair. The first warms the guest and hypervisor",
+        "directory entries of threads 4 and 5 and the upper-level entry of thread 6. In the last",
+        "barrier threads 4 and 5 restart on ports 0 and 1, and thread 6 misses in the guest",
+        "directory cache on port 2, so that its level-2 answer fills the guest cache.",
         ""] + thread_table(case, notes)
-    return probe_hit, probe_restart
+    return probe_hit, probe_restart, restart_pair
 
 
 def build_invalidate(case):
@@ -1934,8 +1977,11 @@ def generate(root):
         cases.append(case)
 
     case = Case("latency", 505)
-    probe_hit, probe_restart = build_latency(case)
+    probe_hit, probe_restart, restart_pair = build_latency(case)
     caches = case.run()
+    pair_reads = [[(r.kind, r.level) for r in line.reads] for line in restart_pair]
+    if pair_reads != [[(HYPERVISOR, 1), (GUEST, 1)]] * 2 + [[(GUEST, 2), (GUEST, 1)]]:
+        raise AssertionError(f"latency: restart pair reads are {pair_reads}")
     if any(entry.thread in (0, 1) for _, entry in caches.overflows):
         raise AssertionError("latency: cache set overflow on a probe thread")
     if [(r.kind, r.level) for r in probe_hit.reads] != [(GUEST, 1)]:

@@ -35,6 +35,7 @@ module pmh_tb;
 
   // run options
   string test_name;
+  string then_name;
   string case_name;
   string case_folder;
   real   period_ns;
@@ -1887,6 +1888,397 @@ module pmh_tb;
     apb_reset_during_loads();
   endtask
 
+  // directory hits of threads 0 to 3 streamed on every port against one cold walk of thread 5
+
+  int          stream_tag [4];
+  int          stream_next [4];
+  int          reserved_tag [4];
+  bit          streaming;
+
+  // tags turn over all 256 per port, so a tag comes back only long after its fill
+  task automatic take_tag(input int p, output int tag);
+    tag = stream_tag[p];
+    while (pending[p][tag] || tag == reserved_tag[p]) tag = (tag + 1) % 256;
+    stream_tag[p] = (tag + 1) % 256;
+  endtask
+
+  task automatic copy_line(input int p, input int line, output int id);
+    logic [95:0] word;
+    logic [95:0] expect_word;
+    int tag;
+    take_tag(p, tag);
+    word = request_line[line][95:0];
+    word[70:63] = 8'(tag);
+    expect_word = expected_line[line][95:0];
+    expect_word[7:0] = 8'(tag);
+    queue_extra(p, word, expect_word, -1, 1'b0, id);
+  endtask
+
+  int          stream_lines [$];
+
+  task automatic feed_streams();
+    int id;
+    while (streaming) begin
+      for (int p = 0; p < 4; p++) begin
+        while (streaming && extra_queue[p].size() < 2) begin
+          copy_line(p, stream_lines[(4 * stream_next[p] + p) % stream_lines.size()], id);
+          stream_next[p] += 1;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_drained(input string what);
+    int waited;
+    waited = 0;
+    while (outstanding != 0 || offers_open() != 0 || extra_queue[0].size() + extra_queue[1].size()
+           + extra_queue[2].size() + extra_queue[3].size() != 0) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 20000) begin
+        show_state();
+        fail($sformatf("requests of %s never drained", what));
+      end
+    end
+  endtask
+
+  // the bounds are loose against the few hundred cycles that a cold walk of three reads takes, and a
+  // starved walk never ends while the other ports stream
+  task automatic cold_walk_point(input int latency, input int cold_line);
+    localparam int FIRST_READ_BOUND = 500;
+    localparam int FILL_BOUND = 2000;
+    logic [95:0] word;
+    logic [95:0] expect_word;
+    int port;
+    int id;
+    int waited;
+    longint taken_before;
+    longint accepted;
+    longint first_read;
+
+    // all three caches are cleared and only threads 0 to 3 are warmed again, so nothing of thread 5 is cached
+    memory_latency = latency;
+    take_tag(0, id);
+    queue_extra(0, translate_word(57'h0, 3'd0, 3'b000, 8'(id), 3'd3), ack_fill(8'(id), 3'd0), -1, 1'b0, id);
+    wait_extra(id, 2000);
+    for (int i = 0; i < barrier_lines[0]; i++) begin
+      if (request_line[i][59:57] < 3'd4) copy_line(line_port(i), i, id);
+    end
+    wait_drained("the warm-up of threads 0 to 3");
+    streaming = 1'b1;
+    fork
+      feed_streams();
+    join_none
+    wait_cycles(100);
+    taken_before = accept_order;
+    wait_cycles(200);
+    taken_before = accept_order - taken_before;
+
+    // the case maps one 1 GB region per thread, so the region beside it has no level-3 entry
+    port = line_port(cold_line);
+    word = request_line[cold_line][95:0];
+    word[30] = ~word[30];
+    word[73:60] = {3'd0, 8'(reserved_tag[port]), 3'b000};
+    expect_word = fault_fill(8'(reserved_tag[port]), word[59:57], 4'd1);
+    expect_word[18:16] = 3'd3;
+    queue_extra(port, word, expect_word, -1, 1'b0, id);
+
+    waited = 0;
+    while (extra_accept_cycle[id] == 0) begin
+      @(posedge clk);
+      waited += 1;
+      if (waited > 200) fail("the cold request was not accepted within 200 cycles");
+    end
+    accepted = extra_accept_cycle[id];
+    first_read = -1;
+    while (!extra_done[id]) begin
+      @(posedge clk);
+      if (first_read < 0 && mem_req_valid && !(mem_req_data[55:54] == 2'd0 && mem_req_data[58:56] == 3'd1))
+        first_read = cycle;
+      if (first_read < 0 && cycle - accepted > FIRST_READ_BOUND) begin
+        show_state();
+        fail($sformatf("cold walk with memory latency %0d: no read within %0d cycles of its request while the ports stream hits",
+                       latency, FIRST_READ_BOUND));
+      end
+      if (cycle - accepted > FILL_BOUND) begin
+        show_state();
+        fail($sformatf("cold walk with memory latency %0d: no fill within %0d cycles of its request while the ports stream hits",
+                       latency, FILL_BOUND));
+      end
+    end
+    streaming = 1'b0;
+    wait_drained("the cold walk stream");
+    $display("cold walk with memory latency %0d: %0d requests decoded in 200 cycles, first read after %0d and fill after %0d cycles",
+             latency, taken_before, first_read - accepted, extra_accept_cycle[id] == 0 ? -1 : cycle - accepted);
+  endtask
+
+  task automatic run_cold_walk();
+    int cold_line;
+    int latencies [4];
+    cold_line = -1;
+    for (int i = 0; i < line_total && cold_line < 0; i++) begin
+      if (request_line[i][59:57] == 3'd5 && request_line[i][73:71] == 3'd0 && expected_line[i][15:12] == 4'd0)
+        cold_line = i;
+    end
+    if (cold_line < 0) fail($sformatf("case %s has no translation of thread 5 for the cold walk", case_name));
+    stream_lines.delete();
+    for (int i = barrier_lines[0]; i < line_total; i++) begin
+      if (request_line[i][59:57] < 3'd4 && request_line[i][73:71] == 3'd0 && expected_line[i][15:12] == 4'd0)
+        stream_lines.push_back(i);
+    end
+    if (stream_lines.size() < 16) fail($sformatf("case %s has too few translations of threads 0 to 3 to stream", case_name));
+    wait_drained("the case");
+    traffic_on = 1'b0;
+    fill_ready_percent = 100;
+    for (int p = 0; p < 4; p++) begin
+      hold_fill_port[p] = 1'b0;
+      stream_tag[p] = 0;
+      stream_next[p] = 0;
+      reserved_tag[p] = 255;
+    end
+
+    // the module cache advertises 31 buffers, all that the credit counter holds
+    credits_owed += 31 - buffer_count;
+    buffer_count = 31;
+    latencies = '{1, 4, 6, 10};
+    foreach (latencies[i]) cold_walk_point(latencies[i], cold_line);
+  endtask
+
+  // a load context whose request stays high through a short core reset
+
+  task automatic reset_request_point(input int line, input real offset_ns, input bit check_lost);
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [95:0] word;
+    bit refused;
+    int thread;
+    int port;
+    int tag;
+    int id;
+    longint reads_before;
+    thread = int'(request_line[line][59:57]);
+    port = line_port(line);
+    wait_core_ready();
+    write_staging(thread);
+
+    // the write completes at the second rising pclk edge after its setup phase begins
+    fork
+      apb_transfer(1'b1, COMMAND, {25'h0, 3'(thread), OP_LOAD_CONTEXT}, unused, refused);
+      begin
+        @(negedge pclk);
+        #(15.0 + offset_ns);
+        rst_n = 1'b0;
+        #(8.0 * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    if (refused) note_error($sformatf("load context refused with the core reset from %0.1f ns", offset_ns));
+
+    wait_not_busy(status);
+    if (check_lost && !status[2])
+      note_error($sformatf("STATUS lost clear after a core reset from %0.1f ns cut the load of thread %0d", offset_ns, thread));
+    wait_core_ready();
+    take_tag(port, tag);
+    word = request_line[line][95:0];
+    word[70:63] = 8'(tag);
+    reads_before = memory_requests;
+    queue_extra(port, word, fault_fill(8'(tag), 3'(thread), FAULT_NO_CONTEXT), -1, 1'b0, id);
+    wait_extra(id, 2000);
+    if (extra_fill[id] !== fault_fill(8'(tag), 3'(thread), FAULT_NO_CONTEXT))
+      $display("reset from %0.1f ns after the load of thread %0d: the load was taken after the reset", offset_ns, thread);
+    if (memory_requests != reads_before)
+      note_error($sformatf("a translate of thread %0d read memory after a core reset from %0.1f ns", thread, offset_ns));
+
+    // the core takes the next command and walks with the context
+    load_context(thread);
+    copy_line(port, line, id);
+    wait_extra(id, 2000);
+    $display("reset from %0.1f ns after the load of thread %0d: STATUS %h", offset_ns, thread, status);
+  endtask
+
+  // both resets asserted together, released together or either one first
+  task automatic both_resets(input int order, input int line);
+    int id;
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (10) @(negedge pclk);
+    if (order != 2) presetn = 1'b1;
+    if (order != 1) rst_n = 1'b1;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    for (int r = 0; r < 11; r++) staged_known[r] = 1'b0;
+    wait_core_ready();
+    load_context(int'(request_line[line][59:57]));
+    copy_line(line_port(line), line, id);
+    wait_extra(id, 2000);
+    $display("both resets with release order %0d: the core armed and took a context load", order);
+  endtask
+
+  task automatic run_reset_request();
+    int line;
+    line = find_clean_line(0);
+    if (line < 0) fail($sformatf("case %s has no clean guest-table translation", case_name));
+    wait_drained("the case");
+    traffic_on = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      stream_tag[p] = 0;
+      reserved_tag[p] = -1;
+    end
+    for (int order = 0; order < 3; order++) both_resets(order, line);
+
+    // lost is set over the window of the sweep, and the thread has no context after every reset
+    for (int step = -20; step <= 20; step++) reset_request_point(line, 0.5 * step, step <= 12);
+  endtask
+
+  // two restarts and a guest directory fill that meet at the guest cache
+
+  task automatic restart_order_point(input int warm_first, input int warm_count, input int pair_line [3],
+                                     input int fill_edge, input int restart_edge, input int second_edge,
+                                     input bit lower_first, inout int worst);
+    logic [95:0] word;
+    int id;
+    int ids [3];
+    int tag;
+    int hyp_slot [2];
+    int guest_slot;
+    int hyp_count;
+    longint edge_zero;
+    longint seen_cycle;
+    longint restart_at [2];
+    int latency [2];
+    bit timed;
+    int found;
+    int first_slot;
+
+    // the guest and hypervisor caches are cleared and warmed again, so the guest walk misses its directory entry
+    take_tag(3, tag);
+    word = translate_word(57'h0, request_line[pair_line[2]][59:57], 3'b000, 8'(tag), 3'd2);
+    queue_extra(3, word, ack_fill(8'(tag), word[59:57]), -1, 1'b0, id);
+    wait_extra(id, 2000);
+    for (int i = 0; i < warm_count; i++) copy_line(line_port(warm_first + i), warm_first + i, id);
+    wait_drained("the restart pair warm-up");
+    wait_memory_quiet();
+
+    for (int k = 0; k < 3; k++) copy_line(line_port(pair_line[k]), pair_line[k], ids[k]);
+    while (extra_accept_cycle[ids[0]] == 0 || extra_accept_cycle[ids[1]] == 0 || extra_accept_cycle[ids[2]] == 0) begin
+      @(posedge clk);
+    end
+    edge_zero = extra_accept_cycle[ids[0]];
+    if (extra_accept_cycle[ids[1]] != edge_zero || extra_accept_cycle[ids[2]] != edge_zero)
+      fail("the restart pair and the guest walk were not transferred at one edge");
+
+    // edges count from the transfer, and each slot has one read outstanding, tagged with its number
+    hyp_slot = '{-1, -1};
+    guest_slot = -1;
+    hyp_count = 0;
+    restart_at = '{0, 0};
+    latency = '{-1, -1};
+    timed = 1'b0;
+    seen_cycle = 0;
+    while (!(extra_done[ids[0]] && extra_done[ids[1]] && extra_done[ids[2]])) begin
+      @(posedge clk);
+      if (cycle - edge_zero > 1000) begin
+        show_state();
+        fail("the restart pair was not answered within 1000 cycles");
+      end
+      if (mem_rsp_valid && mem_port_ready) begin
+        for (int r = 0; r < 2; r++) begin
+          if (hyp_slot[r] >= 0 && int'(mem_rsp_tag) == hyp_slot[r] && restart_at[r] == 0) restart_at[r] = cycle;
+        end
+      end
+      if (mem_req_valid) begin
+        int slot;
+        slot = int'(mem_req_data[53:49]);
+        if (mem_req_data[55:54] == 2'd1 && mem_req_data[58:56] == 3'd1 && hyp_count < 2) begin
+          hyp_slot[hyp_count] = slot;
+          hyp_count += 1;
+          seen_cycle = cycle;
+        end else if (mem_req_data[55:54] == 2'd0 && mem_req_data[58:56] == 3'd2 && guest_slot < 0) begin
+          guest_slot = slot;
+          seen_cycle = cycle;
+        end else if (mem_req_data[55:54] == 2'd0 && mem_req_data[58:56] == 3'd1) begin
+          for (int r = 0; r < 2; r++) begin
+            if (slot == hyp_slot[r] && restart_at[r] != 0 && latency[r] < 0) latency[r] = int'(cycle - restart_at[r] - 2);
+          end
+        end
+      end
+
+      // the reads are timed once all three are queued in the memory model
+      if (!timed && hyp_count == 2 && guest_slot >= 0 && cycle > seen_cycle) begin
+        if (cycle >= edge_zero + fill_edge - 1) fail("the first reads of the restart pair left too late to be timed");
+        first_slot = (hyp_slot[0] < hyp_slot[1]) == lower_first ? hyp_slot[0] : hyp_slot[1];
+        found = 0;
+        foreach (memory_reads[i]) begin
+          if (memory_reads[i].tag == guest_slot) begin
+            memory_reads[i].due = edge_zero + fill_edge;
+            found += 1;
+          end else if (memory_reads[i].tag == hyp_slot[0] || memory_reads[i].tag == hyp_slot[1]) begin
+            memory_reads[i].due = edge_zero + (memory_reads[i].tag == first_slot ? restart_edge : second_edge);
+            found += 1;
+          end
+        end
+        if (found != 3) fail($sformatf("%0d of the three first reads of the restart pair found unanswered", found));
+        timed = 1'b1;
+      end
+    end
+    wait_drained("the restart pair");
+
+    for (int r = 0; r < 2; r++) begin
+      if (latency[r] < 0) note_error($sformatf("no guest leaf read was seen after the restart of slot %0d", hyp_slot[r]));
+      else if (latency[r] > 5)
+        note_error($sformatf("restart latency %0d of slot %0d over the limit of 5 (fill answer at edge %0d, restarts at %0d and %0d, slot %0d first)",
+                             latency[r], hyp_slot[r], fill_edge, restart_edge, second_edge, first_slot));
+      if (latency[r] > worst) worst = latency[r];
+    end
+    $display("restart pair in slots %0d and %0d, guest fill in slot %0d answered at edge %0d, restarts at edges %0d (slot %0d) and %0d: latencies %0d and %0d",
+             hyp_slot[0], hyp_slot[1], guest_slot, fill_edge, restart_edge, first_slot, second_edge, latency[0], latency[1]);
+  endtask
+
+  task automatic run_restart_order();
+    int last;
+    int pair_line [3];
+    int restarts;
+    int worst;
+    last = barrier_count - 1;
+    if (last < 1 || barrier_lines[last] != 3) fail($sformatf("case %s has no restart pair in its last barrier", case_name));
+
+    // the two restarts are the lines inside a protected range, and the guest walk is the third
+    restarts = 0;
+    pair_line[2] = -1;
+    for (int i = barrier_first_line[last]; i < line_total; i++) begin
+      if (root_kind(request_line[i][95:0]) == 1 && restarts < 2) begin
+        pair_line[restarts] = i;
+        restarts += 1;
+      end else begin
+        pair_line[2] = i;
+      end
+    end
+    if (restarts != 2 || pair_line[2] < 0) fail($sformatf("case %s has no restart pair in its last barrier", case_name));
+    wait_drained("the case");
+    traffic_on = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      stream_tag[p] = 0;
+      reserved_tag[p] = -1;
+    end
+
+    // the guest fill is answered 1 to 8 edges ahead of the first restart, the second restart follows
+    // 1 or 2 edges later, and the earlier restart is in the lower or the higher slot
+    worst = 0;
+    for (int gap = 1; gap <= 2; gap++) begin
+      for (int lead = 1; lead <= 8; lead++) begin
+        for (int order = 0; order < 2; order++) begin
+          restart_order_point(barrier_first_line[last - 1], barrier_lines[last - 1], pair_line, 38 - lead, 38,
+                              38 + gap, order == 0, worst);
+        end
+      end
+    end
+    $display("restart order: 32 points, worst restart latency %0d", worst);
+  endtask
+
   // end of run checks
 
   task automatic finish_run();
@@ -1929,6 +2321,16 @@ module pmh_tb;
     $finish;
   endtask
 
+  // a test that runs after the case, alone or behind another test's run
+  task automatic run_after(input string name, input bit required);
+    case (name)
+      "cold_walk": run_cold_walk();
+      "reset_request": run_reset_request();
+      "restart_order": run_restart_order();
+      default: if (required) fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task automatic read_options();
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -1938,6 +2340,9 @@ module pmh_tb;
         "backpressure": case_name = "workload";
         "core_reset": case_name = "basic";
         "apb_reset": case_name = "basic";
+        "cold_walk": case_name = "workload";
+        "reset_request": case_name = "basic";
+        "restart_order": case_name = "latency";
         default: case_name = test_name;
       endcase
     end
@@ -1994,8 +2399,11 @@ module pmh_tb;
       "errors": run_errors();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "cold_walk", "reset_request", "restart_order": run_plain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    run_after(test_name, 1'b0);
+    if ($value$plusargs("then=%s", then_name)) run_after(then_name, 1'b1);
     finish_run();
   end
 
