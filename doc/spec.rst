@@ -591,23 +591,31 @@ hypervisor        protected ranges, hypervisor-table walks, restarts, redirects 
 workload          the throughput workload, ``FIGURE cycles_per_translation``
 latency           ``FIGURE hit_latency_cycles`` and ``FIGURE restart_latency_cycles`` with no competing walk
 invalidate        the three invalidations and context loads against walks in flight
-backpressure      fill ports held not ready, the slot limit per port, few memory credits, then the three
-                  tests below
+backpressure      fill ports held not ready, the slot limit per port, few memory credits, then
+                  ``stalled_ack``, ``second_ack`` and ``two_stalled_ports``
 stalled_ack       an invalidation or reserved command on a held fill port with 3 to 6 walks completed behind
                   it, translates on the other three ports
 second_ack        a second invalidation or reserved command on a held fill port while the first
                   acknowledgement waits
 two_stalled_ports fill ports 0 and 1 held with 30 translates each, 20 translates on each of ports 2 and 3
-errors            memory error responses, parity flips and counters, reserved commands, refused APB accesses
+errors            memory error responses, parity flips and counters, reserved commands, refused APB
+                  accesses
 core_reset        a core reset alone in mid-traffic and against a pending command, a request in the first
                   cycle after it
 apb_reset         an APB reset alone during a context transfer, an access in the first cycle after it
 workload4k        the throughput workload with 4 KB nested pages, reported without a target
+cold_walk         a walk of a thread with nothing cached, against directory hits offered on every port in
+                  every cycle, answered within 2,000 cycles, with its first read within 500
+reset_request     a context load whose request stays high through a short core reset started 10 ns before
+                  to 10 ns after the write, and the core armed after both resets together
+restart_order     two restarts 1 or 2 edges apart behind a guest directory fill, each within the restart
+                  limit of 5
 ================= ===========================================================================================
 
-Sign-off takes at most twelve bench runs, so ``stalled_ack``, ``second_ack`` and ``two_stalled_ports`` run at
-the end of ``backpressure``. Each can also be selected alone, and it then follows the workload case, which
-warms the caches.
+Sign-off takes at most twelve bench runs, so six tests run after another test in its run. ``stalled_ack``,
+``second_ack`` and ``two_stalled_ports`` run at the end of ``backpressure``, which is then followed by
+``cold_walk`` (``+then=NAME``). ``core_reset`` is followed by ``reset_request`` and ``latency`` by
+``restart_order``. Each of the six can also run alone as ``+test=NAME``.
 
 The flow adds the floorplan check on the placed database (utilization, keep-out, pin sides, macro
 orientation, chains, routing layers), placed timing, and the synthesis size against the table above.
