@@ -296,7 +296,7 @@ module pmh
 
   pmh_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk (clk),
     .rst (core_rst),
