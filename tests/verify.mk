@@ -35,9 +35,10 @@ reset-xcheck-netlist: $(FLOW_BUILD)/6_final.v
 reset-xcheck-netlist-bad: $(FLOW_BUILD)/6_final.v
 	$(PYTHON) scripts/reset_xcheck --netlist $(FLOW_BUILD)/6_final.v --bad --out $(FLOW_BUILD)/reset_xcheck
 
-# RTL changes after the freeze that keep the function, proved against the revision before them
+# RTL changes after the freeze that keep the function, proved against the revision before them; the
+# scheduler's proof holds up to commit ad81d02, since its redirect pick and completion request changed function
 RTL_EQUIV_BASE ?= 2d0b9a9
-RTL_EQUIV_MODULES := pmh_scheduler=rtl/pmh_scheduler.sv pmh_entry_check=rtl/pmh_entry_check.sv
+RTL_EQUIV_MODULES := pmh_entry_check=rtl/pmh_entry_check.sv
 
 rtl-equiv:
 	$(PYTHON) scripts/rtl_equiv --base $(RTL_EQUIV_BASE) $(RTL_EQUIV_MODULES)
