@@ -605,7 +605,8 @@ core_reset        a core reset alone in mid-traffic and against a pending comman
 apb_reset         an APB reset alone during a context transfer, an access in the first cycle after it
 workload4k        the throughput workload with 4 KB nested pages, reported without a target
 cold_walk         a walk of a thread with nothing cached, against directory hits offered on every port in
-                  every cycle, answered within 2,000 cycles, with its first read within 500
+                  every cycle from the warm-up on, at memory latencies of 4, 6, 1 and 10 cycles, with the
+                  warm-up and the walk answered within 1,000 cycles and the walk's first read within 200
 reset_request     a context load whose request stays high through a short core reset started 10 ns before
                   to 10 ns after the write, and the core armed after both resets together
 restart_order     two restarts 1 or 2 edges apart behind a guest directory fill, each within the restart

@@ -2114,7 +2114,7 @@ module pmh_tb;
     apb_reset_during_loads();
   endtask
 
-  // directory hits of threads 0 to 3 streamed on every port against one cold walk of thread 5
+  // directory hits of threads 0 to 2 streamed on every port against one cold walk of thread 5
 
   int          stream_tag [4];
   int          stream_next [4];
@@ -2169,37 +2169,63 @@ module pmh_tb;
     end
   endtask
 
-  // the bounds are loose against the few hundred cycles that a cold walk of three reads takes, and a
+  // the bounds are loose against the few hundred cycles that the warm-up and the cold walk take, and a
   // starved walk never ends while the other ports stream
   task automatic cold_walk_point(input int latency, input int cold_line);
-    localparam int FIRST_READ_BOUND = 500;
-    localparam int FILL_BOUND = 2000;
+    localparam int FIRST_READ_BOUND = 200;
+    localparam int FILL_BOUND = 1000;
     logic [95:0] word;
     logic [95:0] expect_word;
     int port;
     int id;
     int waited;
+    int warm_ids [$];
     longint taken_before;
+    longint reads_before;
     longint accepted;
     longint first_read;
+    longint streamed;
+    longint warmed;
 
-    // all three caches are cleared and only threads 0 to 3 are warmed again, so nothing of thread 5 is cached
+    // all three caches are cleared and only threads 0 to 2 are warmed again, so nothing of thread 5 is cached
     memory_latency = latency;
     take_tag(0, id);
     queue_extra(0, translate_word(57'h0, 3'd0, 3'b000, 8'(id), 3'd3), ack_fill(8'(id), 3'd0), -1, 1'b0, id);
     wait_extra(id, 2000);
+
+    // The streams follow the warm-up on every port with no pause, so the reads that the warm-up walks add stay
+    // queued at the memory port while decode takes a request every cycle. The cycle that decode gives to the
+    // cold walk then leaves no gap in the reads or in the nested lookups that their answers make. At a memory
+    // latency of 10 the 16 slots hold decode below one request a cycle, and gaps remain.
+    warm_ids.delete();
     for (int i = 0; i < barrier_lines[0]; i++) begin
-      if (request_line[i][59:57] < 3'd4) copy_line(line_port(i), i, id);
+      if (request_line[i][59:57] < 3'd3) begin
+        copy_line(line_port(i), i, id);
+        warm_ids.push_back(id);
+      end
     end
-    wait_drained("the warm-up of threads 0 to 3");
     streaming = 1'b1;
     fork
       feed_streams();
     join_none
+    streamed = cycle;
+    foreach (warm_ids[i]) begin
+      while (!extra_done[warm_ids[i]]) begin
+        @(posedge clk);
+        if (cycle - streamed > FILL_BOUND) begin
+          show_state();
+          fail($sformatf("cold walk with memory latency %0d: warm-up walk %0d of %0d not answered within %0d cycles while the ports stream hits",
+                         latency, i + 1, warm_ids.size(), FILL_BOUND));
+        end
+      end
+    end
+    warmed = cycle - streamed;
     wait_cycles(100);
     taken_before = accept_order;
+    reads_before = memory_requests;
     wait_cycles(200);
     taken_before = accept_order - taken_before;
+    reads_before = memory_requests - reads_before;
 
     // the case maps one 1 GB region per thread, so the region beside it has no level-3 entry
     port = line_port(cold_line);
@@ -2235,8 +2261,8 @@ module pmh_tb;
     end
     streaming = 1'b0;
     wait_drained("the cold walk stream");
-    $display("cold walk with memory latency %0d: %0d requests decoded in 200 cycles, first read after %0d and fill after %0d cycles",
-             latency, taken_before, first_read - accepted, extra_accept_cycle[id] == 0 ? -1 : cycle - accepted);
+    $display("cold walk with memory latency %0d: warm-up answered after %0d cycles, %0d requests accepted and %0d reads in 200 cycles, first read after %0d and fill after %0d cycles",
+             latency, warmed, taken_before, reads_before, first_read - accepted, cycle - accepted);
   endtask
 
   task automatic run_cold_walk();
@@ -2250,10 +2276,10 @@ module pmh_tb;
     if (cold_line < 0) fail($sformatf("case %s has no translation of thread 5 for the cold walk", case_name));
     stream_lines.delete();
     for (int i = barrier_lines[0]; i < line_total; i++) begin
-      if (request_line[i][59:57] < 3'd4 && request_line[i][73:71] == 3'd0 && expected_line[i][15:12] == 4'd0)
+      if (request_line[i][59:57] < 3'd3 && request_line[i][73:71] == 3'd0 && expected_line[i][15:12] == 4'd0)
         stream_lines.push_back(i);
     end
-    if (stream_lines.size() < 16) fail($sformatf("case %s has too few translations of threads 0 to 3 to stream", case_name));
+    if (stream_lines.size() < 16) fail($sformatf("case %s has too few translations of threads 0 to 2 to stream", case_name));
     wait_drained("the case");
     traffic_on = 1'b0;
     fill_ready_percent = 100;
@@ -2267,7 +2293,7 @@ module pmh_tb;
     // the module cache advertises 31 buffers, all that the credit counter holds
     credits_owed += 31 - buffer_count;
     buffer_count = 31;
-    latencies = '{1, 4, 6, 10};
+    latencies = '{4, 6, 1, 10};
     foreach (latencies[i]) cold_walk_point(latencies[i], cold_line);
   endtask
 
