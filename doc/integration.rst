@@ -139,10 +139,11 @@ L2 TLBs
   leave in completion order and are matched by tag.
 - A store that finds the ``dirty`` bit of its TLB entry clear must send a new translate request with write
   access before it writes.
-- Each invalidation is answered by a fill word with ``ack`` set, after the port's earlier fills.
-- The fill port may be held not ready. A second invalidation sent on a port whose first acknowledgement is
-  still waiting behind its fills holds decode for all ports, so an L2 TLB that holds its fill port for long
-  should take the first acknowledgement before it sends a second invalidation.
+- Each invalidation and each reserved command is answered by a fill word with ``ack`` set, after the
+  port's earlier fills.
+- The fill port may be held not ready for any time. A second invalidation or a reserved command on that
+  port waits until the first acknowledgement has entered the queue, while the other ports are served. The
+  requests behind it on that port wait with it.
 
 Power
 -----

@@ -403,10 +403,13 @@ Where requests meet on one address or resource, the outcome is as follows.
 |                                      | fills, and the fills of other ports, may leave before or after    |
 |                                      | the acknowledgement.                                              |
 +--------------------------------------+-------------------------------------------------------------------+
-| Two invalidations on one port        | A port holds one pending acknowledgement. A second invalidation   |
-|                                      | on that port waits at decode until the first acknowledgement has  |
-|                                      | entered the queue, and no request is accepted on any port         |
-|                                      | meanwhile.                                                        |
+| Two invalidations on one port        | A port holds one pending acknowledgement, from the decode of an   |
+|                                      | invalidation or a reserved command until its acknowledgement has  |
+|                                      | entered the queue. A second invalidation or a reserved command on |
+|                                      | that port waits until the first acknowledgement has entered the   |
+|                                      | queue, while the other ports are served. It waits in the port's   |
+|                                      | buffer with the requests behind it, and the port's ``req_ready``  |
+|                                      | falls once the buffer is full.                                    |
 +--------------------------------------+-------------------------------------------------------------------+
 | A context load against walks in      | Decode accepts no request until no walk may still write a cache.  |
 | flight                               | Walks accepted before the load use the old context to the end,    |
@@ -416,11 +419,15 @@ Where requests meet on one address or resource, the outcome is as follows.
 |                                      | after the invalidation or context load.                           |
 +--------------------------------------+-------------------------------------------------------------------+
 | Fills against a stalled fill port    | The port's queue holds two fill words, and further completed      |
-|                                      | walks of that port wait in their slots. A port holds at most      |
-|                                      | ``NUM_SLOTS`` - 3 slots (13 of 16), and at that limit its         |
-|                                      | requests wait in its buffer while the other ports are served. An  |
-|                                      | invalidation on the stalled port is cleared at once and only its  |
-|                                      | acknowledgement waits, so the other ports go on.                  |
+|                                      | walks of that port wait in their slots. A port takes a slot only  |
+|                                      | while more slots are free than there are other ports holding      |
+|                                      | none. A port therefore holds at most ``NUM_SLOTS`` - 3 slots (13  |
+|                                      | of 16), and a port that holds none always finds one free, however |
+|                                      | many fill ports are stalled. At its limit a port's requests wait  |
+|                                      | in its buffer while the other ports are served. An invalidation   |
+|                                      | or a reserved command on the stalled port does not wait for the   |
+|                                      | port's fills, and only its acknowledgement waits behind them, so  |
+|                                      | the other ports go on.                                            |
 +--------------------------------------+-------------------------------------------------------------------+
 | A credit and a request in one cycle  | The counter adds the credit and subtracts the request together.   |
 +--------------------------------------+-------------------------------------------------------------------+

@@ -40,7 +40,8 @@ request ports                    ``pmh_req_port`` x4      two-entry skid buffer,
 request arbiter and decoder      ``pmh_req_decode``       round-robin over the ports, one request a cycle,
                                                           command decode, protected ranges of the 8 threads
                                                           and their compare, slot allocation from a
-                                                          registered free mask, slot limit per port
+                                                          registered free mask, slot limit and
+                                                          pending acknowledgement of each port
 root contexts                    ``pmh_context``          8 threads in flops next to the slots: guest root,
                                                           hypervisor table root, nested root, mode bits
                                                           (``valid``, ``hyp_enable``, ``nested_ad``), and
@@ -187,18 +188,26 @@ specification, section Ordering. The mechanisms behind them are these.
 - An invalidation or a context load waits at decode until no slot is walking, and no request is accepted on
   any port meanwhile. The wait covers every earlier walk of every thread, because a walk to another address
   in the same region can still write the set being cleared. The caches are then cleared in one cycle.
-- Each port holds at most one pending acknowledgement, with a mask of that port's slots that had completed
-  but not yet handed their fills to the queue. The acknowledgement enters the queue once those fills have,
-  and decode does not wait for it, so a stalled fill port does not hold up the other ports. A second
-  invalidation on a port whose acknowledgement is still pending waits at decode.
+- An invalidation or a reserved command leaves decode without waiting for its port's fills, and its slot
+  enters the completed state with the acknowledgement. When it leaves decode, a mask records every slot that its
+  port holds, and each bit clears when that slot hands its fill to the queue. The completion arbiter
+  passes over the acknowledgement until the mask is clear, so the acknowledgement follows every earlier
+  fill of its port, and a stalled fill port does not hold up the other ports.
+- Each port holds at most one pending acknowledgement, from the command's decode until the acknowledgement
+  is granted to the queue, so one mask serves all ports. While it is pending, the port arbiter passes over
+  a further invalidation or reserved command at the head of that port's buffer. Only that port waits, and
+  the other ports are served.
 - A context load clears all three caches whole. This covers a change of a root and a change of a mode bit
   alike.
 - An invalidation of nested entries clears the guest and hypervisor caches as well, because their pointers
   were made through the nested tables.
 - Each cache's port arbiter grants, in priority order, the restart redirect, the new lookup, a fill and a
   walk lookup. A new lookup that loses waits in decode. A fill holds the port for its read and its write.
-- No port holds more than ``NUM_SLOTS`` - 3 slots, so a stalled fill port leaves at least three slots to the
-  others.
+- A port takes a slot only while more slots are free than there are other ports holding none. A port
+  that holds none therefore always finds one free, however many fill ports are stalled, and no port holds
+  more than ``NUM_SLOTS`` - 3 slots. The limit does not bind while every port holds a slot, as in the
+  throughput workload. Decode registers the limit and the pending acknowledgements, so that the port
+  arbiter reads both from flops.
 
 Resets
 ------

@@ -130,7 +130,8 @@ module pmh
   // slots and scheduler
   slot_t [NUM_SLOTS-1:0]                slots;
   logic                                 slots_walking;
-  logic [NUM_PORTS-1:0]                 port_pending;
+  logic [NUM_SLOTS-1:0]                 completion_held;
+  logic [NUM_PORTS-1:0]                 ack_completed;
   grant_t                               completion_grant;
   logic [NUM_SLOTS-1:0]                 redirect_hits;
   logic [NUM_SLOTS-1:0]                 nested_lookup_hits;
@@ -391,10 +392,10 @@ module pmh
     .context_drain      (drain_request),
     .drained            (drained),
     .slots_walking      (slots_walking),
-    .port_pending       (port_pending),
     .fill_write_pending (fill_write_pending | fill_pending),
     .completion_grant   (completion_grant),
     .completion_port    (completion_port),
+    .ack_completed      (ack_completed),
     .new_valid          (new_valid),
     .new_slot           (new_slot),
     .new_thread         (new_thread),
@@ -431,7 +432,8 @@ module pmh
     .nested_root         (nested_root),
     .slots               (slots),
     .slots_walking       (slots_walking),
-    .port_pending        (port_pending)
+    .completion_held     (completion_held),
+    .ack_completed       (ack_completed)
   );
 
   // scheduler
@@ -471,6 +473,7 @@ module pmh
     .scheduled_word      (scheduled_word),
     .scheduled_ready     (scheduled_ready),
     .pop_taken           (pop_taken),
+    .completion_held     (completion_held),
     .completion_grant    (completion_grant),
     .completion_direct   (completion_direct),
     .completion_port     (completion_port),

@@ -25,12 +25,12 @@ module pmh_req_decode
   input  logic                        context_drain,
   output logic                        drained,
   input  logic                        slots_walking,
-  input  logic [NUM_PORTS-1:0]        port_pending,
   input  logic [NUM_CACHES-1:0]       fill_write_pending,
 
   // slots freed by completion
   input  grant_t                      completion_grant,
   input  logic [1:0]                  completion_port,
+  input  logic [NUM_PORTS-1:0]        ack_completed,
 
   // new lookup, guest cache and hypervisor cache
   output logic [1:0]                  new_valid,
@@ -49,14 +49,22 @@ module pmh_req_decode
   output logic                        inv_all_nested
 );
 
-  localparam int PORT_LIMIT = NUM_SLOTS - 3;
-
   logic [NUM_THREADS-1:0][44:0] range_base;
   logic [NUM_THREADS-1:0][44:0] range_limit;
   logic [NUM_THREADS-1:0]       range_clock;
 
   logic [NUM_SLOTS-1:0]         free_mask;
+  logic [4:0]                   free_count;
+  logic [4:0]                   free_count_next;
   logic [NUM_PORTS-1:0][4:0]    port_count;
+  logic [NUM_PORTS-1:0][4:0]    port_count_next;
+  logic [NUM_PORTS-1:0]         port_done;
+  logic [NUM_PORTS-1:0]         port_empty_next;
+  logic [NUM_PORTS-1:0][1:0]    others_empty;
+  logic [NUM_PORTS-1:0]         slot_allowed;
+  logic [NUM_PORTS-1:0]         slot_allowed_next;
+  logic [NUM_PORTS-1:0]         ack_pending;
+  logic [NUM_PORTS-1:0]         head_ack;
   logic [1:0]                   last_port;
 
   logic [NUM_PORTS-1:0]         eligible;
@@ -116,9 +124,12 @@ module pmh_req_decode
   end
 
   // port choice
+  // a command answered by an acknowledgement waits in its port's buffer while the port has one pending,
+  // because the slots order one acknowledgement per port behind that port's fills
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      eligible[p] = head_valid[p] && (port_count[p] < 5'(PORT_LIMIT));
+      head_ack[p] = |head_data[p][REQ_COMMAND_LSB +: 3];
+      eligible[p] = head_valid[p] && slot_allowed[p] && !(head_ack[p] && ack_pending[p]);
     end
   end
 
@@ -202,9 +213,9 @@ module pmh_req_decode
                          || (decoded_command == COMMAND_INV_NESTED);
   assign is_reserved = decoded_command[2];
 
-  // an invalidation waits for the last cache write of every walk and for its own port's fills; a reserved
-  // command waits only for its port's fills, so that every acknowledgement follows the port's earlier fills
-  assign inv_ready = !slots_walking && !(|fill_write_pending) && !port_pending[decoded_port];
+  // an invalidation waits for the last cache write of every walk; its acknowledgement waits in its slot
+  // behind the port's earlier fills
+  assign inv_ready = !slots_walking && !(|fill_write_pending);
 
   always_comb begin
     decoded_leaving = 1'b0;
@@ -213,7 +224,7 @@ module pmh_req_decode
     end else if (is_invalidate) begin
       decoded_leaving = inv_ready;
     end else if (is_reserved) begin
-      decoded_leaving = !port_pending[decoded_port];
+      decoded_leaving = 1'b1;
     end else if (is_no_context) begin
       decoded_leaving = 1'b1;
     end
@@ -274,16 +285,57 @@ module pmh_req_decode
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_done[p] = completion_grant.valid && (completion_port == 2'(p));
+      case ({head_take[p], port_done[p]})
+        2'b10: port_count_next[p] = port_count[p] + 5'd1;
+        2'b01: port_count_next[p] = port_count[p] - 5'd1;
+        default: port_count_next[p] = port_count[p];
+      endcase
+      port_empty_next[p] = !head_take[p] && ((port_count[p] == 5'd0) || ((port_count[p] == 5'd1) && port_done[p]));
+    end
+  end
+
+  assign free_count_next = free_count - {4'd0, take} + {4'd0, completion_grant.valid};
+
+  // a port takes a slot only while more slots are free than there are other ports holding none, so that
+  // every port keeps one however many fill ports are stalled
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      others_empty[p] = 2'd0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if ((q != p) && port_empty_next[q]) begin
+          others_empty[p] = others_empty[p] + 2'd1;
+        end
+      end
+      slot_allowed_next[p] = (free_count_next > {3'd0, others_empty[p]});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_count <= '0;
+      free_count <= 5'(NUM_SLOTS);
+      slot_allowed <= '1;
+    end else begin
+      port_count <= port_count_next;
+      free_count <= free_count_next;
+      slot_allowed <= slot_allowed_next;
+    end
+  end
+
+  // pending acknowledgement per port, from the command's decode to its completion
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_pending <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        case ({take && (pick_port == 2'(p)), completion_grant.valid && (completion_port == 2'(p))})
-          2'b10: port_count[p] <= port_count[p] + 5'd1;
-          2'b01: port_count[p] <= port_count[p] - 5'd1;
-          default: port_count[p] <= port_count[p];
-        endcase
+        if (head_take[p] && head_ack[p]) begin
+          ack_pending[p] <= 1'b1;
+        end else if (ack_completed[p]) begin
+          ack_pending[p] <= 1'b0;
+        end
       end
     end
   end

@@ -47,6 +47,7 @@ module pmh_scheduler
 
   // completions into the fill queues
   input  logic [NUM_PORTS-1:0]                pop_taken,
+  input  logic [NUM_SLOTS-1:0]                completion_held,
   output grant_t                              completion_grant,
   output logic                                completion_direct,
   output logic [1:0]                          completion_port,
@@ -156,7 +157,8 @@ module pmh_scheduler
       redirect_request[s] = (slots[s].phase == PHASE_REDIRECT);
       nested_request[s] = (slots[s].phase == PHASE_NESTED_LOOKUP);
       read_request[s] = (slots[s].phase == PHASE_READ);
-      completion_request[s] = (slots[s].phase == PHASE_DONE) && (port_credit[slots[s].port] != 2'd0);
+      completion_request[s] = (slots[s].phase == PHASE_DONE) && (port_credit[slots[s].port] != 2'd0)
+                              && !completion_held[s];
       main_fill_request[s] = (slots[s].phase == PHASE_FILL) && !slots[s].nested_fill_pending;
       nested_fill_request[s] = (slots[s].phase == PHASE_FILL) && slots[s].nested_fill_pending;
     end

@@ -37,7 +37,8 @@ module pmh_walk_slots
 
   output slot_t [NUM_SLOTS-1:0]               slots,
   output logic                                slots_walking,
-  output logic [NUM_PORTS-1:0]                port_pending
+  output logic [NUM_SLOTS-1:0]                completion_held,
+  output logic [NUM_PORTS-1:0]                ack_completed
 );
 
   logic [NUM_CACHES-1:0][2:0]  result_thread;
@@ -454,13 +455,52 @@ module pmh_walk_slots
   // drain state for decode
   always_comb begin
     slots_walking = 1'b0;
-    port_pending = '0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       if ((slots[s].phase != PHASE_IDLE) && (slots[s].phase != PHASE_DONE)) begin
         slots_walking = 1'b1;
       end
-      if (slots[s].phase != PHASE_IDLE) begin
-        port_pending[slots[s].port] = 1'b1;
+    end
+  end
+
+  // pending acknowledgements
+  // an acknowledgement completes only after every slot that its port held when the command left decode;
+  // one mask serves all ports, because decode lets each port have only one acknowledgement pending
+  logic [NUM_SLOTS-1:0] ack_wait;
+  logic [NUM_SLOTS-1:0] ack_wait_next;
+  logic [NUM_PORTS-1:0] ack_hold;
+  logic [NUM_PORTS-1:0] ack_hold_next;
+  logic                 ack_start;
+
+  assign ack_start = new_walk.valid && new_walk.ack;
+
+  always_comb begin
+    ack_hold_next = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      ack_wait_next[s] = (ack_wait[s]
+                          || (ack_start && (slots[s].phase != PHASE_IDLE) && (slots[s].port == new_walk.port)))
+                         && !completion_hits[s];
+      if (ack_wait_next[s]) begin
+        ack_hold_next[slots[s].port] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_wait <= '0;
+      ack_hold <= '0;
+    end else begin
+      ack_wait <= ack_wait_next;
+      ack_hold <= ack_hold_next;
+    end
+  end
+
+  always_comb begin
+    ack_completed = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      completion_held[s] = slots[s].ack && ack_hold[slots[s].port];
+      if (completion_hits[s] && slots[s].ack) begin
+        ack_completed[slots[s].port] = 1'b1;
       end
     end
   end
