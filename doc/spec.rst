@@ -605,7 +605,7 @@ backpressure      fill ports held not ready, the slot limit per port, few memory
 stalled_ack       an invalidation or reserved command on a held fill port with 3 to 6 walks completed behind
                   it, translates on the other three ports
 second_ack        a second invalidation or reserved command on a held fill port while the first
-                  acknowledgement waits
+                  acknowledgement waits, once on each port
 two_stalled_ports fill ports 0 and 1 held with 30 translates each, 20 translates on each of ports 2 and 3
 errors            memory error responses, parity flips and counters, reserved commands, refused APB
                   accesses

@@ -106,3 +106,45 @@ change:
   finish within 25 minutes (7,660 points open), so it decided nothing.
 
 The rtl check itself needs a netlist synthesized from this RTL, which no routed run has yet.
+
+Repairs after the freeze: stalled fill ports, port arbiters, request synchronizer
+--------------------------------------------------------------------------------
+
+Reason, from failing tests: six inputs that the interface specification allows gave results that it does
+not. Each repair below comes with a bench test that fails on the RTL before it (commit 897d25e) and passes
+after it. The tests run inside existing bench runs, because sign-off takes at most twelve (specification,
+section Verification).
+
+================================ ================= ============================================================
+repair                           test              result before the repair
+================================ ================= ============================================================
+a pending acknowledgement per    ``stalled_ack``   command 1 on port 0 with 3 completed walks behind the held
+port, with a mask of the port's                    fill port: 0 of 12 translates on the other ports answered
+earlier slots, in place of the                     within 1,000 cycles
+wait at decode
+a second acknowledged command    ``second_ack``    commands 1 and 2 on port 2: 0 of 6 translates on the other
+waits in its own port's buffer                     ports answered within 1,000 cycles
+a port takes a slot only while   ``two_stalled_    fill ports 0 and 1 held: 0 of the 40 translates on ports 2
+more are free than other ports   ports``           and 3 answered within 3,000 cycles, ports 0 and 1 holding
+hold none (was ``NUM_SLOTS`` - 3                   12 slots each
+per port)
+a fill or walk lookup that has   ``cold_walk``     memory latency 4: the cold walk sends no read within 200
+waited a cycle goes ahead of the                   cycles (none within 20,000 with the bound raised)
+new lookup, in all three caches
+the waited restart redirect is   ``restart_order`` the RTL restart assertion in the walk slots fails
+picked first
+the core's request synchronizer  ``reset_request`` the translate after the reset walks with the staged context
+resets to 1                                        instead of faulting ``NO_CONTEXT``
+================================ ================= ============================================================
+
+After the repairs (commit 33af4e0, with ``second_ack`` run once on each port) the bench, ``signoff run
+--only lock,design,bench``, passes every run with the same figures as before: cycles per translation 1.706, hit latency 5 cycles, restart latency 4
+cycles and 2.882 for ``workload4k``. The scheduler's redirect pick and completion request now change
+function, so ``make rtl-equiv`` proves only the entry check against commit 2d0b9a9. The scheduler's proof
+was rerun at commit ad81d02, before these repairs, and holds there (3,133 points). The repairs need a new
+layout, run r7.
+
+The function group on commit 414536e (the same RTL) passed coverage and mutants with two survivors. One
+held the pending acknowledgement of port 1 forever, which no test reached, because ``second_ack`` ran on
+ports 2, 3 and 0 only, so ``second_ack`` now runs once on each port. The other keeps the clock gate of one
+walk slot always enabled, which changes no function.

@@ -1772,11 +1772,11 @@ module pmh_tb;
   // a second command that is answered by an acknowledgement waits on its own port while the first
   // acknowledgement waits for the held fill port
   task automatic check_second_ack();
-    int first_command [3];
-    int second_command [3];
-    first_command = '{1, 4, 2};
-    second_command = '{2, 1, 6};
-    for (int round = 0; round < 3; round++) begin
+    int first_command [4];
+    int second_command [4];
+    first_command = '{1, 4, 2, 3};
+    second_command = '{2, 1, 6, 5};
+    for (int round = 0; round < 4; round++) begin
       int p;
       int parked;
       int first_ack;
