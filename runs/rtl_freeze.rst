@@ -147,4 +147,5 @@ layout, run r7.
 The function group on commit 414536e (the same RTL) passed coverage and mutants with two survivors. One
 held the pending acknowledgement of port 1 forever, which no test reached, because ``second_ack`` ran on
 ports 2, 3 and 0 only, so ``second_ack`` now runs once on each port. The other keeps the clock gate of one
-walk slot always enabled, which changes no function.
+walk slot always enabled. The slot's next state is its current state whenever the gate is closed, so that
+mutant changes no function, as read from the RTL and not proved.
