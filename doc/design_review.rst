@@ -27,9 +27,10 @@ cases the design already answered, and row 23 reviews a floorplan change made af
      - A restart redirect and a new lookup reach the guest macro inputs in one cycle. One of them is lost
        and its slot waits for ever, and fills collide the same way.
      - serious
-     - Each cache has one arbiter at its macro inputs, granting the redirect, a new lookup, a fill and a
-       walk lookup in that order. A losing new lookup waits at decode, which makes the hit path 6 cycles.
-     - hypervisor, latency
+     - Each cache has one arbiter at its macro inputs, granting the redirect, a fill or walk lookup that
+       has waited a cycle, a new lookup, a fill and a walk lookup in that order, and the redirect that has
+       waited goes first. A losing new lookup waits at decode, which makes the hit path 6 cycles.
+     - hypervisor, latency, cold_walk, restart_order
    * - 3
      - The entry checker was to write the cache fills, but the tag, set and permissions are in the slot
        and the translated pointer comes from the nested tile.
@@ -56,10 +57,11 @@ cases the design already answered, and row 23 reviews a floorplan change made af
      - With one fill port held not ready, its walks keep all 16 slots. An invalidation that waits for every
        earlier fill then stalls all four ports behind the held one.
      - serious
-     - No port holds more than ``NUM_SLOTS`` - 3 slots. An invalidation waits only for the last cache
-       writes of earlier walks, and its acknowledgement is held for its port until that port's earlier
-       fills have entered the queue, without holding decode.
-     - backpressure
+     - A port takes a slot only while more are free than other ports hold none, so every port keeps a
+       slot. An invalidation waits only for the last cache writes of earlier walks, and its acknowledgement
+       is held for its port until that port's earlier fills have entered the queue, without holding
+       decode. A second acknowledged command waits in its own port's buffer.
+     - backpressure, stalled_ack, second_ack, two_stalled_ports
    * - 7
      - A guest root rewritten over APB leaves the old tables' entries, tagged only by thread and address,
        to serve the next walk. A nested root change or a nested invalidation leaves guest and hypervisor
