@@ -57,8 +57,8 @@ cases the design already answered, and row 23 reviews a floorplan change made af
      - With one fill port held not ready, its walks keep all 16 slots. An invalidation that waits for every
        earlier fill then stalls all four ports behind the held one.
      - serious
-     - A port takes a slot only while more are free than there are other ports holding none, so every port keeps a
-       slot. An invalidation waits only for the last cache writes of earlier walks, and its acknowledgement
+     - A port takes a slot only while more are free than there are other ports holding none, so every
+       port keeps a slot. An invalidation waits only for the last cache writes of earlier walks, and its acknowledgement
        is held for its port until that port's earlier fills have entered the queue, without holding
        decode. A second acknowledged command waits in its own port's buffer.
      - backpressure, stalled_ack, second_ack, two_stalled_ports
