@@ -126,9 +126,12 @@ module pmh_req_decode
   // port choice
   // a command answered by an acknowledgement waits in its port's buffer while the port has one pending,
   // because the slots order one acknowledgement per port behind that port's fills
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_head_command
+    assign head_ack[p] = |head_data[p][REQ_COMMAND_LSB +: 3];
+  end
+
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      head_ack[p] = |head_data[p][REQ_COMMAND_LSB +: 3];
       eligible[p] = head_valid[p] && slot_allowed[p] && !(head_ack[p] && ack_pending[p]);
     end
   end

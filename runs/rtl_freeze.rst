@@ -149,3 +149,12 @@ held the pending acknowledgement of port 1 forever, which no test reached, becau
 ports 2, 3 and 0 only, so ``second_ack`` now runs once on each port. The other keeps the clock gate of one
 walk slot always enabled. The slot's next state is its current state whenever the gate is closed, so that
 mutant changes no function, as read from the RTL and not proved.
+
+Icarus Verilog 13 stops on one line of the pending-acknowledgement repair as committed at 33af4e0 (``error:
+A reference to a net or variable (`p') is not allowed in a constant expression``, rtl/pmh_req_decode.sv line
+131), so the four-state reset check on the RTL failed in CI there. The head command's decode for each port
+moved from the loop into a generate block. A Yosys equivalence run of pmh_req_decode against commit
+33af4e0 (read_slang, flatten, equiv_simple and equiv_induct with two steps, the clock-gate cell as a black
+box) proves 2,012 of 2,012 points. The same run on a copy that decodes two command bits instead of three
+leaves 4 points unproven and fails. This scratch proof is not committed. The reset check on the RTL then
+passes (86 samples in reset, 216 after, no violation).
