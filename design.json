@@ -63,7 +63,7 @@
       "+test=latency +then=restart_order",
       "+test=invalidate +latency=4",
       "+test=backpressure +fill_ready=80 +seed=3 +then=cold_walk",
-      "+test=errors",
+      "+test=errors +then=ack_stream",
       "+test=core_reset +then=reset_request",
       "+test=apb_reset",
       "+test=workload4k",

@@ -61,7 +61,7 @@ cases the design already answered, and row 23 reviews a floorplan change made af
        port keeps a slot. An invalidation waits only for the last cache writes of earlier walks, and its acknowledgement
        is held for its port until that port's earlier fills have entered the queue, without holding
        decode. A second acknowledged command waits in its own port's buffer.
-     - backpressure, stalled_ack, second_ack, two_stalled_ports
+     - backpressure, stalled_ack, second_ack, two_stalled_ports, ack_stream
    * - 7
      - A guest root rewritten over APB leaves the old tables' entries, tagged only by thread and address,
        to serve the next walk. A nested root change or a nested invalidation leaves guest and hypervisor

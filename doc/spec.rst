@@ -620,12 +620,16 @@ reset_request     a context load whose request stays high through a short core r
                   to 10 ns after the write, and the core armed after both resets together
 restart_order     two restarts 1 or 2 edges apart behind a guest directory fill, each within the restart
                   limit of 5
+ack_stream        160 requests on each port, about one in five an invalidation or reserved command, with fill
+                  ports held in random bursts and memory latencies of 1 to 49 cycles, then a reserved command
+                  of each port placed in each of the 16 slots in turn behind walks parked at held fill ports,
+                  every request answered within 3,000 cycles and every port ending on a reserved command
 ================= ===========================================================================================
 
-Sign-off takes at most twelve bench runs, so six tests run after another test in its run. ``stalled_ack``,
+Sign-off takes at most twelve bench runs, so seven tests run after another test in its run. ``stalled_ack``,
 ``second_ack`` and ``two_stalled_ports`` run at the end of ``backpressure``, which is then followed by
-``cold_walk`` (``+then=NAME``). ``core_reset`` is followed by ``reset_request`` and ``latency`` by
-``restart_order``. Each of the six can also run alone as ``+test=NAME``.
+``cold_walk`` (``+then=NAME``). ``core_reset`` is followed by ``reset_request``, ``latency`` by
+``restart_order`` and ``errors`` by ``ack_stream``. Each of the seven can also run alone as ``+test=NAME``.
 
 The flow adds the floorplan check on the placed database (utilization, keep-out, pin sides, macro
 orientation, chains, routing layers), placed timing, and the synthesis size against the table above.

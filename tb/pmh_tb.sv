@@ -2531,6 +2531,197 @@ module pmh_tb;
     $display("restart order: 32 points, worst restart latency %0d", worst);
   endtask
 
+  // Mixed translates and acknowledged commands on every port, with each fill port held in random bursts and
+  // memory answering 1 to 49 cycles after each read. Completed walks park in their slots behind the held
+  // ports, so decode finds low slots busy and an acknowledgement can take a high one. Every port ends on an
+  // acknowledged command, so each acknowledgement must have cleared its port's pending flag.
+  localparam int MIXED_REQUESTS = 160;
+  localparam int MIXED_BOUND = 3000;
+
+  int          mixed_lines [$];
+  int          mixed_sent [4];
+  int          mixed_translates [4];
+  int          mixed_invalidations [4];
+  int          mixed_reserved [4];
+  bit          mixed_streaming;
+
+  task automatic queue_ack_command(input int p, input int command, input int line, output int id);
+    logic [95:0] word;
+    logic [95:0] expect_word;
+    int tag;
+    take_tag(p, tag);
+    word = translate_word(request_line[line][56:0], request_line[line][59:57], 3'b000, 8'(tag), 3'(command));
+    expect_word = ack_fill(8'(tag), request_line[line][59:57]);
+    if (command >= 4) expect_word[15:12] = 4'd7;
+    queue_extra(p, word, expect_word, -1, 1'b0, id);
+    if (command >= 4) mixed_reserved[p] += 1;
+    else mixed_invalidations[p] += 1;
+  endtask
+
+  function automatic int mixed_line();
+    return mixed_lines[$urandom_range(0, mixed_lines.size() - 1)];
+  endfunction
+
+  task automatic queue_mixed_request(input int p, input bit last);
+    int choice;
+    int id;
+    choice = last ? 99 : $urandom_range(0, 99);
+    if (choice < 80) begin
+      copy_line(p, mixed_line(), id);
+      mixed_translates[p] += 1;
+    end else if (choice < 82) begin
+      queue_ack_command(p, 1 + choice % 3, mixed_line(), id);
+    end else begin
+      queue_ack_command(p, 4 + choice % 4, mixed_line(), id);
+    end
+  endtask
+
+  task automatic feed_mixed_streams();
+    while (mixed_streaming) begin
+      for (int p = 0; p < 4; p++) begin
+        while (mixed_sent[p] < MIXED_REQUESTS && extra_queue[p].size() < 2) begin
+          queue_mixed_request(p, mixed_sent[p] == MIXED_REQUESTS - 1);
+          mixed_sent[p] += 1;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic hold_fill_bursts();
+    longint change [4];
+    for (int p = 0; p < 4; p++) change[p] = cycle + $urandom_range(0, 100);
+    while (mixed_streaming) begin
+      for (int p = 0; p < 4; p++) begin
+        if (cycle >= change[p]) begin
+          hold_fill_port[p] = !hold_fill_port[p];
+          change[p] = cycle + (hold_fill_port[p] ? $urandom_range(20, 300) : $urandom_range(4, 20));
+        end
+      end
+      @(posedge clk);
+    end
+    for (int p = 0; p < 4; p++) hold_fill_port[p] = 1'b0;
+  endtask
+
+  task automatic run_mixed_streams();
+    int waiting [4];
+    longint started;
+    bit done;
+    for (int p = 0; p < 4; p++) begin
+      mixed_sent[p] = 0;
+      waiting[p] = 0;
+    end
+    mixed_streaming = 1'b1;
+    fork
+      feed_mixed_streams();
+      hold_fill_bursts();
+    join_none
+    started = cycle;
+    done = 1'b0;
+    while (!done) begin
+      @(posedge clk);
+
+      // every request is answered, and every offer taken, within the bound
+      for (int p = 0; p < 4; p++) begin
+        for (int t = 0; t < 256; t++) begin
+          if (pending[p][t] && cycle - pending_cycle[p][t] > MIXED_BOUND) begin
+            show_state();
+            fail($sformatf("mixed stream: port %0d tag %0d request %h unanswered after %0d cycles", p, t,
+                           pending_request[p][t].word, MIXED_BOUND));
+          end
+        end
+        waiting[p] = (offering[p] && !request_ready[p]) ? waiting[p] + 1 : 0;
+        if (waiting[p] > MIXED_BOUND) begin
+          show_state();
+          fail($sformatf("mixed stream: port %0d offer %h not taken within %0d cycles", p, offer[p].word, MIXED_BOUND));
+        end
+      end
+      done = outstanding == 0 && offers_open() == 0;
+      for (int p = 0; p < 4; p++) done &= mixed_sent[p] == MIXED_REQUESTS && extra_queue[p].size() == 0;
+    end
+    mixed_streaming = 1'b0;
+    @(posedge clk);
+    $display("mixed stream: %0d requests answered in %0d cycles, each within %0d", 4 * MIXED_REQUESTS,
+             cycle - started, MIXED_BOUND);
+  endtask
+
+  // With every fill port held, two translates per port fill the fill queues and free their slots, s more
+  // park in slots 0 to s - 1, and the reserved command decoded next takes slot s.
+  task automatic place_ack(input int p, input int s);
+    int first;
+    int id;
+    hold_fill_ports(4'b1111);
+    first = extra_count;
+    for (int q = 0; q < 4; q++) begin
+      copy_line(q, mixed_line(), id);
+      copy_line(q, mixed_line(), id);
+    end
+    wait_memory_quiet();
+    if (fill_valid != 4'b1111) fail($sformatf("slot %0d of port %0d: fill queues not full after two walks each", s, p));
+    for (int i = 0; i < s; i++) begin
+      copy_line(i % 4, mixed_line(), id);
+      mixed_translates[i % 4] += 1;
+    end
+    wait_memory_quiet();
+    queue_ack_command(p, 4 + s % 4, mixed_line(), id);
+    wait_cycles(16);
+    hold_fill_ports(4'b0);
+    wait_answers(first, extra_count - first, MIXED_BOUND,
+                 $sformatf("acknowledgement of port %0d placed in slot %0d and the walks before it", p, s));
+  endtask
+
+  task automatic run_ack_stream();
+    int saved_latency;
+    int saved_spread;
+    int saved_ready;
+    bit saved_order;
+    int first;
+    int id;
+    for (int i = 0; i < line_total; i++) begin
+      if (request_line[i][59:57] < 3'd3 && request_line[i][73:71] == 3'd0 && expected_line[i][15:11] == 5'd0)
+        mixed_lines.push_back(i);
+    end
+    if (mixed_lines.size() < 16) fail($sformatf("case %s has too few translations of threads 0 to 2 to mix", case_name));
+    wait_drained("the case");
+    traffic_on = 1'b0;
+    saved_latency = memory_latency;
+    saved_spread = memory_spread;
+    saved_ready = fill_ready_percent;
+    saved_order = out_of_order;
+    memory_latency = 1;
+    memory_spread = 48;
+    out_of_order = 1'b1;
+    fill_ready_percent = 80;
+    for (int p = 0; p < 4; p++) begin
+      stream_tag[p] = 0;
+      reserved_tag[p] = -1;
+      mixed_translates[p] = 0;
+      mixed_invalidations[p] = 0;
+      mixed_reserved[p] = 0;
+    end
+    run_mixed_streams();
+
+    // every slot in turn, on every port, each acknowledgement followed by one on the same port
+    fill_ready_percent = 100;
+    memory_latency = 4;
+    out_of_order = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      for (int p = 0; p < 4; p++) place_ack(p, s);
+    end
+    first = extra_count;
+    for (int p = 0; p < 4; p++) queue_ack_command(p, 4 + p, mixed_line(), id);
+    wait_answers(first, 4, MIXED_BOUND, "last acknowledgement of each port");
+    $display("acknowledgements placed in slots 0 to 15 of every port, each followed by another on its port");
+
+    memory_latency = saved_latency;
+    memory_spread = saved_spread;
+    fill_ready_percent = saved_ready;
+    out_of_order = saved_order;
+    for (int p = 0; p < 4; p++)
+      $display("ack stream port %0d: %0d translates, %0d invalidations, %0d reserved commands", p,
+               mixed_translates[p], mixed_invalidations[p], mixed_reserved[p]);
+  endtask
+
   // end of run checks
 
   task automatic finish_run();
@@ -2579,6 +2770,7 @@ module pmh_tb;
       "cold_walk": run_cold_walk();
       "reset_request": run_reset_request();
       "restart_order": run_restart_order();
+      "ack_stream": run_ack_stream();
       default: if (required) fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2598,6 +2790,7 @@ module pmh_tb;
         "cold_walk": case_name = "workload";
         "reset_request": case_name = "basic";
         "restart_order": case_name = "latency";
+        "ack_stream": case_name = "caches";
         default: case_name = test_name;
       endcase
     end
@@ -2655,7 +2848,7 @@ module pmh_tb;
       "errors": run_errors();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
-      "cold_walk", "reset_request", "restart_order": run_plain();
+      "cold_walk", "reset_request", "restart_order", "ack_stream": run_plain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run_after(test_name, 1'b0);
