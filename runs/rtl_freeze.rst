@@ -145,8 +145,13 @@ was rerun at commit ad81d02, before these repairs, and holds there (3,133 points
 layout, run r7.
 
 The function group on commit 414536e (the same RTL) passed coverage and mutants with two survivors. One
-held the pending acknowledgement of port 1 forever, which no test reached, because ``second_ack`` ran on
-ports 2, 3 and 0 only, so ``second_ack`` now runs once on each port. The other keeps the clock gate of one
+held the pending acknowledgement of port 1 forever once an acknowledgement had completed from one
+particular slot. Running ``second_ack`` once on each port did not catch it, because decode takes the
+lowest free slot and those acknowledgements sat in slot 0. The test ``ack_stream`` (behind ``errors``)
+sends mixed streams of translates and acknowledged commands on every port and then places an
+acknowledgement of each port in each of the 16 slots, each followed by another. On copies of the RTL in
+which port 1's acknowledgement from slot s never clears its pending flag it fails for every s from 0 to 15,
+and the mutation run then catches that survivor. The other keeps the clock gate of one
 walk slot always enabled. The slot's next state is its current state whenever the gate is closed, so that
 mutant changes no function, as read from the RTL and not proved.
 

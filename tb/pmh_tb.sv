@@ -2569,7 +2569,7 @@ module pmh_tb;
     if (choice < 80) begin
       copy_line(p, mixed_line(), id);
       mixed_translates[p] += 1;
-    end else if (choice < 82) begin
+    end else if (choice < 83) begin
       queue_ack_command(p, 1 + choice % 3, mixed_line(), id);
     end else begin
       queue_ack_command(p, 4 + choice % 4, mixed_line(), id);
