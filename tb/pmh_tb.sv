@@ -1659,16 +1659,20 @@ module pmh_tb;
     chosen_tag[p][tag] = 1'b1;
   endtask
 
-  task automatic queue_line_copy(input int p, input int line, output int id);
-    int tag;
+  task automatic queue_line_tagged(input int p, input int line, input int tag, output int id);
     logic [95:0] word;
     logic [95:0] expect_word;
-    take_fresh_tag(p, tag);
     word = request_line[line][95:0];
     word[70:63] = 8'(tag);
     expect_word = expected_line[line][95:0];
     expect_word[7:0] = 8'(tag);
     queue_extra(p, word, expect_word, -1, 1'b0, id);
+  endtask
+
+  task automatic queue_line_copy(input int p, input int line, output int id);
+    int tag;
+    take_fresh_tag(p, tag);
+    queue_line_tagged(p, line, tag, id);
   endtask
 
   // copies of port p's case lines from its k-th line on, so the ids of one call are consecutive
@@ -2129,15 +2133,9 @@ module pmh_tb;
   endtask
 
   task automatic copy_line(input int p, input int line, output int id);
-    logic [95:0] word;
-    logic [95:0] expect_word;
     int tag;
     take_tag(p, tag);
-    word = request_line[line][95:0];
-    word[70:63] = 8'(tag);
-    expect_word = expected_line[line][95:0];
-    expect_word[7:0] = 8'(tag);
-    queue_extra(p, word, expect_word, -1, 1'b0, id);
+    queue_line_tagged(p, line, tag, id);
   endtask
 
   int          stream_lines [$];
