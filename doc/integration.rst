@@ -235,16 +235,19 @@ final database.
 Open items
 ----------
 
-The current list, with each figure and its cause, is ``signoff/pending``. It holds one row, the flow time. The
-hold miss in mode shift that r6's first sign-off run found closed after the hold ECO
-(runs/signoff_whole_r6.rst).
+The current list, with each figure and its cause, is ``signoff/pending``. The RTL was repaired after run r6
+(runs/rtl_freeze.rst, section Repairs after the freeze), and the physical figures in these notes, the
+port timing and IR drop among them, are r6's, on the RTL before the repairs. The repaired RTL has no final
+database yet.
 
 ======================================== ===================================================== ================
 item                                     figure                                                run
 ======================================== ===================================================== ================
-flow time                                ``make signoff`` not yet run as one command from a    r6
-                                         clean checkout; r6's stages took 3 h 21 min to the
-                                         GDS and 45 min of sign-off
+flow time                                ``make signoff`` not yet run to its end as one        r7
+                                         command from a clean checkout; r7 reached the
+                                         detailed route
+layout of the repaired RTL               no final database, so no whole sign-off, bus report,  r7
+                                         views or netlist reset check on it
 ======================================== ===================================================== ================
 
 Three further points are open for integration.

@@ -6,8 +6,10 @@ and the two latencies at the ports. The latencies are counted in rising edges of
 interface specification defines them (section Latencies at the ports), and the testbench prints the largest
 value seen in its run. The throughput workload is defined in the specification, section Throughput.
 
-The figures below come from the RTL at commit 8602776, run with
-``signoff run signoff/pmh.toml --only bench``, in which all 16 bench items passed.
+The figures below come from the repaired RTL at commit 53ba03c, in the function group of its CI run
+(``signoff run signoff/pmh.toml --only lock,design,bench,coverage,mutants``), in which all 16 bench items
+passed. They equal those of the RTL before the repairs. The test ``restart_order``, which runs after
+``latency``, holds every restart latency of two restarts behind a guest directory fill to at most 5.
 
 ================================================== ========== ========== ===================
 figure                                             limit      measured   bench run

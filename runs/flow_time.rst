@@ -159,3 +159,24 @@ so the stages now take about 3 h 50 min from an empty folder to the GDS and abou
 sign-off run. A sign-off run beside a CI run, the own checks and the views was stopped by the kernel's
 out-of-memory killer, so the sign-off run must have the machine to itself apart from light checks.
 ``make signoff`` has not yet run as one command from a clean checkout.
+
+r7 is the first ``make signoff`` from a clean checkout (commit 33af4e0, the repaired RTL of
+runs/rtl_freeze.rst), in an empty build folder. Up to the detailed route it shared the machine with CI
+runs and bench simulations (runs/route_r7.rst):
+
+=================================== ================== ===================================================
+stage                               r7                 note
+=================================== ================== ===================================================
+synthesis                           134 s, 0.4 GB      65,030 cells
+floorplan, scan swap, power grid    162 s, 1.7 GB
+global placement, scan stitch       568 s, 2.1 GB
+placement repair                    449 s, 2.5 GB
+clock tree with repair              5,020 s, 2.8 GB    setup repair over 2,244 endpoints, -21.0 ps after
+global route and repair             2,377 s, 4.4 GB    no overflow, +7.9 ps after repair
+route-shift                         260 s, 2.8 GB
+=================================== ================== ===================================================
+
+The stages to the detailed route took 2 h 30 min against r6's 45 min, most of it in the two setup
+repairs. With r6's times for the rest, the whole ``make signoff`` on the repaired RTL would take about
+6 h 40 min, more than a session leaves. The clock-tree and global-route repairs are therefore the first
+place to shorten the flow.

@@ -23,17 +23,20 @@ r6's final database (after the hold ECO) are drawn lightly over the same floorpl
 
 ## Targets and results
 
-The figures are those of run r6, the whole flow from an empty build folder (flow of commit eca9885, RTL
-of commit d2906f6), and of its whole sign-off run of record, SIGNOFF PASS at commit 96fd71b
-(runs/route_r6.rst, runs/signoff_whole_r6.rst), unless the row names another run.
+The physical figures are those of run r6, the whole flow from an empty build folder (flow of commit
+eca9885, RTL of commit d2906f6), and of its whole sign-off run on that database, SIGNOFF PASS at commit
+96fd71b (runs/route_r6.rst, runs/signoff_whole_r6.rst), unless the row names another run. The RTL has been
+repaired since (runs/rtl_freeze.rst, section Repairs after the freeze), and the repaired RTL has no final
+database yet, so these rows describe the layout of the RTL before the repairs. The three bench figures
+are measured on the repaired RTL, in the function group of the CI run on commit 53ba03c.
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
 | core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +12.9 ps at SS in mode func after the threshold-swap ECO, extracted | runs/signoff_whole_r6.rst | met on r6 |
 | hold at FF with 10 ps uncertainty | +1.8 ps at FF in both modes after the hold ECO; the scan inputs' paths in mode shift +20.3 ps at worst (before the ECO -14.5 ps on scan_in[5], a register behind a clock gate that the flow left untimed in mode shift) | runs/signoff_whole_r6.rst | met on r6 |
-| request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` in the whole sign-off run | met |
-| restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles | bench run `latency` | met |
-| one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` | met |
+| request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` on the repaired RTL | met |
+| restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles with no competing walk, and at most 5 in test `restart_order` with two restarts behind a fill | bench runs `latency` and `restart_order` on the repaired RTL | met |
+| one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` on the repaired RTL | met |
 | starting utilization 50% | 50.0% of a 436.5 x 145.5 um core (3.00:1) | scripts/check_floorplan.py on the place_9 database; runs/rtl_freeze.rst | met |
 | SLVT at most 35% of cells | 5.6% of the 81,798 cells of r6's final netlist | own check on r6 | met |
 | sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside | scripts/check_floorplan.py | met at placement |
@@ -46,8 +49,12 @@ of commit d2906f6), and of its whole sign-off run of record, SIGNOFF PASS at com
 | outline fixed at RTL freeze (core 436.5 x 145.5 um) | die 438.6 x 147.7 um, 64,783 um2, inside the goal of 64,700 to 64,850 um2 | runs/signoff_whole_r6.rst | met on r6 |
 | routed buses match the bus plan (statement of work, section Bus plan) | all nine buses with their planned bits found, at least half their wire in the band and positive slack, against the plan reconciled to the RTL | runs/signoff_whole_r6.rst (bus report on r6) | met on r6 |
 
-The RTL is frozen (runs/rtl_freeze.rst). Three changes have been made since, each for a reason from the
-routed runs and each recorded there: the guest, hypervisor and nested caches copy the accessed row of their
+The RTL is frozen (runs/rtl_freeze.rst). Six repairs followed from tests with legal input that the RTL
+failed, each recorded there with the bench test that fails before it: a pending acknowledgement per port
+in place of a wait at decode, a second acknowledged command that waits in its own port's buffer, a slot
+limit that leaves a slot to every port, fills and walk lookups that have waited a cycle served ahead of new
+lookups at the three cache ports, the restart redirect that has waited served first, and a core request
+synchronizer that resets to 1. Three earlier changes were made for reasons from the routed runs: the guest, hypervisor and nested caches copy the accessed row of their
 valid and pLRU state at the macro read edge, which takes the 256-set select out of the compare cycle
 (runs/route_12.rst); the scheduler and the entry check select slots through balanced and-or trees, since
 the fill select was mapped as a chain of eight AO cells on flow_d60e93e's worst path (proved equal by
@@ -55,6 +62,14 @@ the fill select was mapped as a chain of eight AO cells on flow_d60e93e's worst 
 `upper_lru[63-s]` and the RTL check, which pairs registers by name, reported all 216 of them different.
 
 ## State
+
+Run r7 is `make signoff` from a clean checkout of commit 33af4e0, which holds the repaired RTL, into an empty
+build folder. After the clock tree's repair setup was -21.0 ps at SS on one endpoint (-83.4 ps before it), and
+after the global route's repair +7.9 ps with no overflow. The run was stopped after the detailed route's first
+iteration (37,779 violations, as many as r6's) so that the work could land (runs/route_r7.rst). Its clock-tree
+stage took 84 minutes, four times r6's, and its global route 40 minutes, beside CI runs and bench simulations,
+so the whole `make signoff` on the repaired RTL is estimated at about 6 h 40 min. The repaired RTL therefore
+has no routed database, sign-off or hand-off views yet.
 
 The block is built by the flow from its committed files alone: r6 went from an empty build folder to the
 GDS in 3 h 21 min on this machine (15 cores, 48 GB), 2 h 21 min of it in a detailed route that ended with
@@ -81,8 +96,11 @@ same database and netlist (runs/signoff_whole_r6.rst).
 
 The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. The
 hand-off views (`make views`, `make views-check`) were built from r6's final database after the hold ECO
-and read back (runs/signoff_whole_r6.rst). Release 1.0 has not been marked, since `make signoff` has not
-yet run as one command from a clean checkout (the `flow_time` row of `signoff/pending`).
+and read back (runs/signoff_whole_r6.rst). The abstract now leaves the sensor keep-out open on M1 to M4,
+and `make views-check` requires that opening. The abstract of r6 fails that check, and the new abstract
+has been written and checked only from a placed database, since the repaired RTL has no final one.
+Release 1.0 has not been marked, since `make signoff` has not yet run to its end as one command from a
+clean checkout (the `flow_time` and `layout` rows of `signoff/pending`).
 
 Earlier builds are recorded in runs/: route_b1 (runs/route_b1.rst, runs/signoff_b1.rst) was the first
 routed database of the row-copy RTL, r3 and r4 (runs/route_r3.rst, runs/route_r4.rst) tried the wider
