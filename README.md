@@ -58,7 +58,7 @@ synchronizer that resets to 1. Three earlier changes were made for reasons from 
 valid and pLRU state at the macro read edge, which takes the 256-set select out of the compare cycle
 (runs/route_12.rst); the scheduler and the entry check select slots through balanced and-or trees, since
 the fill select was mapped as a chain of eight AO cells on flow_d60e93e's worst path (proved equal by
-`make rtl-equiv`); and the upper-level pLRU bits are one packed vector, since synthesis had named set s
+`make rtl-equiv`, for the scheduler at commit ad81d02, before its repairs); and the upper-level pLRU bits are one packed vector, since synthesis had named set s
 `upper_lru[63-s]` and the RTL check, which pairs registers by name, reported all 216 of them different.
 
 ## State
