@@ -103,6 +103,35 @@ at 05:26, 15 minutes into iteration 3 (3,335 violations at 60% of it), so that t
 CI and a timed run of the clock-tree stage. Its databases through the route-shift stage stay in the
 build folder, whose content stamps let ``make signoff`` in the same clone go on from the detailed route.
 
+Detailed route, resumed
+-----------------------
+
+On 2026-12-25 the same ``make signoff`` line ran again in a new clone of commit 748da84, into a build folder
+that held the stage outputs and content stamps of r8 up to the route-shift stage, copied back from outside
+the clone. The stamps matched, so make went on at the detailed route, which started at 08:00 with the
+machine to itself at 12 threads. Its first three iterations left the same violation counts as the stopped route's, and it ended
+with no violation after eight iterations:
+
+========== ============ ================ =========================================
+iteration  kind         violations after time
+========== ============ ================ =========================================
+0          optimization 36,427           47 min 19 s (37.7 GB peak)
+1          optimization 7,452            57 min 54 s (42.2 GB peak)
+2          optimization 6,149            42 min 49 s
+3          optimization 468              27 min 1 s
+4          optimization 34               9 min 0 s
+5          guide tiles  1                6 min 12 s
+6          guide tiles  1                2 min 46 s
+7          stubborn     0                6 min 56 s
+========== ============ ================ =========================================
+
+The router's own time was 3 h 20 min 5 s (stage 12,300 s with loading, fill and the database write, 43.2 GB
+peak resident), against the 4 h 40 min estimated at the stop from r6's proportions: iterations 3 and later
+took 59 minutes here against r6's 68 minutes from its iteration 3, since this route needed eight iterations
+where r6 needed 13. The routed block has 928,881 um of wire (M2 136,680, M3 257,843, M4 202,471, M5 121,789,
+M6 202,864 and M7 7,233 um) and 1,052,641 vias. The stage's timing at its start, on global-route
+parasitics, was +2.2 ps setup at SS and +10.0 ps hold at FF (build/flow/route_detail_start.corners.rpt).
+
 Time within the clock-tree stage
 --------------------------------
 
