@@ -132,6 +132,19 @@ where r6 needed 13. The routed block has 928,881 um of wire (M2 136,680, M3 257,
 M6 202,864 and M7 7,233 um) and 1,052,641 vias. The stage's timing at its start, on global-route
 parasitics, was +2.2 ps setup at SS and +10.0 ps hold at FF (build/flow/route_detail_start.corners.rpt).
 
+Threshold and hold ECOs
+-----------------------
+
+The threshold-swap ECO (flow/eco.tcl) read the routed block extracted at -59.9 ps setup at SS (TNS -1.71
+ns) and -1.8 ps hold at FF, swapped 1,062 cells on paths under its margin to SLVT and made 23 cells slower
+for hold (1,077 lines in build/flow/eco_swaps.txt), and ended at +8.2 ps setup at SS and +5.0 ps hold at FF
+in mode func (eco 368 s at 4.5 GB, applying the list 17 s). The hold ECO of mode shift (flow/eco_hold.tcl)
+then read -17.1 ps at SS and -8.9 ps at FF on the scan inputs' paths, inserted 6 hold buffers and left
++100.1 ps at SS and +49.6 ps at FF in its session, with no clock pin over its slew (367 s, 5.7 GB; 10
+cells new or changed, 20 nets to route again). Its first route stopped after 424 s with DRT-1231 on the SE
+pin of ``u_walk_slots.g_slot[10].page[1]`` (as r6's first hold route stopped with DRT-1231), and the stage
+put that pin's net on the list of nets to route again and routed a second time.
+
 Time within the clock-tree stage
 --------------------------------
 
