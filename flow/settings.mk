@@ -115,7 +115,11 @@ DETAIL_ROUTE_THREADS ?= 12
 # the ECO on the routed database swaps thresholds on extracted parasitics, so its margins are smaller than the
 # earlier stages'; a cell is made slower for hold only with this much setup slack
 ECO_SETUP_MARGIN_PS := 5
-ECO_HOLD_MARGIN_PS := 5
+# the hold margin also covers the ports' reference clock pin (at_mean_arrival): the ECO's session, with both
+# corners loaded, picks the pin nearest the mean of both, while sign-off, one corner a session, picks the fast
+# corner's own; on r9 the ECO's pin arrived 6.5 ps later at FF than sign-off's, so the ECO read +5.0 ps hold
+# where sign-off read -0.5 ps on mem_rsp_valid to u_mem_port.response_data[53] (runs/route_r9.rst)
+ECO_HOLD_MARGIN_PS := 12
 ECO_HOLD_SETUP_GUARD_PS := 30
 # the hold ECO of mode shift buffers the scan inputs' paths to this margin on the extracted route; sign-off, with its
 # 5% derate, read r5's worst such path 18 ps worse than the flow (-63.0 against -44.7 ps at SS)
