@@ -87,10 +87,18 @@ every bus's plan and passes.
 
 The whole sign-off run (``signoff run signoff/pmh.toml -D build=build/flow -j 14 --record``) started at
 16:45. Its timing class ``slack`` failed 2 of its 36 items: hold at FF in mode func and in mode shift,
--0.5 ps on the same path, from the input ``mem_rsp_valid`` to ``u_mem_port.response_data[53]``. Every other
-class that had reported by 17:45 passed (lock, size, structure, design, bench, equiv, coverage, crossings,
-placement, gatesim, lvs, mutants, electrical, parasitics, corners, drc, grid, rtl, power, macros,
-exceptions, constrained, clocks, sdc, ir), and antenna, frozen and rebuilt had nothing to judge.
+-0.5 ps on the same path, from the input ``mem_rsp_valid`` to ``u_mem_port.response_data[53]``. The run
+ended at 17:46 after 3,567 s in ``SIGNOFF FAIL pmh (not signed off): 27 passed; failed: slack``, with
+frozen, antenna, rebuilt, levels, faults and record not applicable. The 27 classes that passed include
+routing, DRC (on 132 of the die's 660 windows, as the tool draws them), LVS, gate-level simulation,
+equivalence, the RTL match, crossings, electrical (no pin over its slew or capacitance limit), IR drop
+(1.15% or 8.08 mV on VDD, 0.97% on VSS), the SDC, exception and constraint checks, the bench and the goals
+(1.706 cycles per translation, hit latency 5 cycles, restart latency 4 cycles, die 64,783 um2). Setup at
+SS was +8.1 ps in mode func, and the recorded figures were written to the clone's ``runs/signoff.csv``
+(hold -0.533 ps, wire 928,897 um, power 82.3 mW), which is not committed since the run failed.
+
+From the start of ``make signoff`` at 12:48 to the end of the sign-off run at 17:46 took 4 h 58 min in one
+command from a clean checkout, so the whole run fits in a session on this machine.
 
 Cause of the hold miss
 ----------------------
