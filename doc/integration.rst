@@ -155,10 +155,9 @@ routes signals on M2 to M7.
 The block's static IR drop is held to 3% per rail, measured from its M9 pins at the throughput workload's
 activity, with 2.0 mW for each 256x128 macro and 1.2 mW for each 64x256 macro (estimates). The whole 3% of
 the statement of work is taken by the block. The chip grid's drop down to the M9 pins adds to it, so the
-chip's own budget must cover that drop separately. The whole sign-off run on r6 after its threshold ECO
-(runs/signoff_whole_r6.rst) passed the IR-drop check with 0.83% (5.81 mV) on VDD and 0.78% (5.46 mV) on
-VSS, and reported a power of 82.2 mW at that activity (runs/signoff.csv), which rests on the estimated
-macro powers.
+chip's own budget must cover that drop separately. The whole sign-off run of r9, on the repaired RTL
+(runs/route_r9.rst), passed the IR-drop check with 1.15% (8.08 mV) on VDD and 0.97% (6.81 mV) on VSS, and
+reported a power of 82.3 mW at that activity, which rests on the estimated macro powers.
 
 Sensor keep-out
 ---------------
@@ -224,31 +223,29 @@ that does not read back, and a figure that cannot be parsed, fail the check. ``m
 it on a copy with a west pin moved to M5, the keep-out closed on M1 to M3 and a setup figure replaced by
 text, and must fail. The check takes about 10 minutes on two threads, most of it in STA.
 
-Both targets were run on r6's final database, after the hold ECO (runs/signoff_whole_r6.rst): every view
-reads back, and mode func at the slow corner reads +12.9 ps setup and +20.1 ps hold. Against flat timing
-the slow model is optimistic by 6.2 to 86.0 ps at the inputs and by up to 57.7 ps at the outputs, and
-presetn is about 8 ps pessimistic; most of each difference is the derate and the port drivers that the
-model leaves out. Mode shift reads +21.2 ps hold at the slow corner. The abstract of r6 still blocked the sensor
-keep-out on M1 to M4, which the current check fails, and the current abstract has not yet been built from a
-final database.
+Both targets were run on r9's final database, after both ECOs (runs/route_r9.rst): every view reads
+back, the abstract leaves the sensor keep-out open on M1 to M4 over 31.0 x 31.5 um, and mode func reads
++8.1 ps setup and +12.6 ps hold at the slow corner. At the fast corner the read-back reads -1.3 ps hold
+(TNS -1.8 ps): it loads the three corners in one session, so the ports' reference clock pin is the one
+nearest the mean of all three, as in the flow's sessions, and the input paths from ``mem_rsp_valid`` sit at
+the margin that sign-off also failed on r9. Against flat timing the slow model is optimistic by up to
+68.4 ps at the inputs and by up to 82.3 ps at the outputs, and up to 6.6 ps pessimistic at the memory
+port's inputs; most of each difference is the derate and the port drivers that the model leaves out. Mode
+shift reads +8.8 ps hold at the slow corner.
 
 Open items
 ----------
 
-The current list, with each figure and its cause, is ``signoff/pending``. The RTL was repaired after run r6
-(runs/rtl_freeze.rst, section Repairs after the freeze), and the physical figures in these notes, the
-port timing and IR drop among them, are r6's, on the RTL before the repairs. The repaired RTL has no final
-database yet.
+The current list, with each figure and its cause, is ``signoff/pending``. The physical figures in these
+notes are those of r9, ``make signoff`` from a clean checkout of the repaired RTL (runs/route_r9.rst).
 
 ======================================== ===================================================== ================
 item                                     figure                                                run
 ======================================== ===================================================== ================
-flow time                                ``make signoff`` not yet run to its end as one        r8
-                                         command from a clean checkout; r8 reached the
-                                         detailed route in 2 h 55 min, and the whole run
-                                         takes about 11 hours on this machine
-layout of the repaired RTL               no final database, so no whole sign-off, bus report,  r8
-                                         views or netlist reset check on it
+hold at FF                               -0.5 ps in both modes on one input path, from         r9
+                                         ``mem_rsp_valid``; the ECO's margin is now 12 ps
+layout of the repaired RTL               no whole sign-off from a clean checkout has passed;   r9
+                                         r9's bus report failed on the plan's old pattern
 ======================================== ===================================================== ================
 
 Three further points are open for integration.

@@ -56,3 +56,5 @@ r6_hold,r6 with the hold ECO in the chain (eca9885; scan_en case dropped in its 
 r6_signoff,r6_hold final database (96fd71b),whole sign-off run: SIGNOFF PASS,12.9,0.0,1.8,0,0,,81798,runs/signoff_whole_r6.rst
 r7,RTL of 33af4e0 (repairs after the freeze); make signoff from a clean checkout; empty build folder; THREADS=8,detailed route iteration 0 (37779 violations); stopped,7.9,0.0,9.5,0,37779,34418,65030,runs/route_r7.rst
 r8,RTL of 748da84 (repairs after the freeze); make signoff from a clean checkout; empty build folder; THREADS=8,detailed route iteration 2 (6149 violations); stopped in iteration 3,2.2,0.0,10.0,0,6149,34352,65428,runs/route_r8.rst
+r9,RTL of 376531a (repairs after the freeze); make signoff from a clean checkout; empty build folder; THREADS=8,final database and GDS (detailed route 8 iterations; both ECOs),8.1,0.0,5.1,0,0,34422,81353,runs/route_r9.rst
+r9_signoff,r9 final database; sign-off run of the same make signoff,whole sign-off run: SIGNOFF FAIL (slack: hold -0.5 ps at FF),8.1,0.0,-0.5,0,0,,81353,runs/route_r9.rst

@@ -7,8 +7,9 @@ paging-structure caches (guest, hypervisor and nested), each in four 256x128 and
 hold directory and upper-level entries. The block is one flat level, `pmh`, in ASAP7 at 800 MHz.
 
 The block is not signed off. It is signed off when one `make signoff` from a clean checkout ends in SIGNOFF
-PASS with the project's own checks passing (statement of work, section Verification and sign-off), and that
-run has not been made. The open items, each with its figure, are in `signoff/pending`.
+PASS with the project's own checks passing (statement of work, section Verification and sign-off). Run r9,
+`make signoff` from a clean checkout of the repaired RTL, ended in SIGNOFF FAIL with one hold miss of 0.5 ps
+at FF (section State). The open items, each with its figure, are in `signoff/pending`.
 
 ![floorplan](doc/floorplan.png)
 
@@ -18,36 +19,34 @@ hypervisor (blue) and nested (purple) caches each have four directory macros and
 Placement and M1-M4 are blocked in the red sensor keep-out, and the orange outline is the fence of the walk
 slots, contexts and scheduler. Grey shading gives the density of the placed standard cells and orange that
 of the fenced cells. The ticks on the west, east and south edges are the signal pins. The routed layers of
-r6's final database (after the hold ECO) are drawn lightly over the same floorplan in [doc/layout.png](doc/layout.png)
+r9's final database (the repaired RTL, after both ECOs) are drawn lightly over the same floorplan in [doc/layout.png](doc/layout.png)
 (`make layout-picture`).
 
 ## Targets and results
 
-The physical figures are those of run r6, the whole flow from an empty build folder (flow of commit
-eca9885, RTL of commit d2906f6), and of its whole sign-off run on that database, SIGNOFF PASS at commit
-96fd71b (runs/route_r6.rst, runs/signoff_whole_r6.rst), unless the row names another run. The RTL has been
-repaired since (runs/rtl_freeze.rst, section Repairs after the freeze), and the repaired RTL has no final
-database yet, so these rows describe the layout of the RTL before the repairs. The three bench figures
-are measured on the repaired RTL, in the function group of the CI run on commit 53ba03c.
+The physical figures are those of run r9, `make signoff` from a clean checkout of commit 376531a (the repaired
+RTL) into an empty build folder, and of its whole sign-off run on that database, SIGNOFF FAIL on one hold
+path (runs/route_r9.rst), unless the row names another run. The three bench figures are measured on the
+repaired RTL by the bench class of the same sign-off run.
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
-| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +12.9 ps at SS in mode func after the threshold-swap ECO, extracted | runs/signoff_whole_r6.rst | met on r6 |
-| hold at FF with 10 ps uncertainty | +1.8 ps at FF in both modes after the hold ECO; the scan inputs' paths in mode shift +20.3 ps at worst (before the ECO -14.5 ps on scan_in[5], a register behind a clock gate that the flow left untimed in mode shift) | runs/signoff_whole_r6.rst | met on r6 |
-| request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency` on the repaired RTL | met |
-| restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles with no competing walk, and at most 5 in test `restart_order` with two restarts behind a fill | bench runs `latency` and `restart_order` on the repaired RTL | met |
-| one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload` on the repaired RTL | met |
+| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +8.1 ps at SS in mode func after the threshold-swap ECO, extracted | r9 sign-off | met on r9 |
+| hold at FF with 10 ps uncertainty | -0.5 ps at FF in both modes on one of 30,212 endpoints, from the input mem_rsp_valid to u_mem_port.response_data[53]; the flow's own session read +5.1 ps there (cause: the ports' reference clock pin, runs/route_r9.rst) | r9 sign-off | **not met on r9** |
+| request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency`, r9 sign-off | met |
+| restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles with no competing walk, and at most 5 in test `restart_order` with two restarts behind a fill | bench runs `latency` and `restart_order`, r9 sign-off | met |
+| one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload`, r9 sign-off | met |
 | starting utilization 50% | 50.0% of a 436.5 x 145.5 um core (3.00:1) | scripts/check_floorplan.py on the place_9 database; runs/rtl_freeze.rst | met |
-| SLVT at most 35% of cells | 5.6% of the 81,798 cells of r6's final netlist | own check on r6 | met |
-| sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside | scripts/check_floorplan.py | met at placement |
-| M1-M7 signal, M8-M9 power only | flow settings and placed database | scripts/check_floorplan.py | met at placement |
-| static IR drop at most 3% per rail | 0.83% (5.81 mV) on VDD and 0.78% on VSS, fed over the M9 pins | runs/signoff_whole_r6.rst | met on r6 |
-| clock-pin slew at TT at most 60 ps (locked limits) | every one of the 14,363 register clock pins within the limit in both modes, after the route-shift stage's two leaf buffers on the APB reset synchronizer (r5: 72.8 ps on one pin) | runs/signoff_whole_r6.rst | met on r6 |
-| DRC, LVS and routing on the final GDS and database | all pass (DRC on 132 of 660 windows, as the tool draws them) | runs/signoff_whole_r6.rst | met on r6 |
-| about 50,000 cells (statement of work, section Size; an estimate) | 65,202 synthesized cells with 16 walk slots; the specification now plans about 65,000 and gives the reason (section Size) | runs/signoff_whole_r6.rst | planned size corrected |
-| port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes, as the locked limits give them; the sdc, constrained and exceptions checks pass | runs/signoff_whole_r6.rst | met on r6 |
-| outline fixed at RTL freeze (core 436.5 x 145.5 um) | die 438.6 x 147.7 um, 64,783 um2, inside the goal of 64,700 to 64,850 um2 | runs/signoff_whole_r6.rst | met on r6 |
-| routed buses match the bus plan (statement of work, section Bus plan) | all nine buses with their planned bits found, at least half their wire in the band and positive slack, against the plan reconciled to the RTL | runs/signoff_whole_r6.rst (bus report on r6) | met on r6 |
+| SLVT at most 35% of cells | 5.5% of the 81,353 cells of r9's final netlist | own check on r9 | met |
+| sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside; the abstract open there on M1 to M4 | scripts/check_floorplan.py; views check on r9 | met |
+| M1-M7 signal, M8-M9 power only | no net above M7, supplies on M9 | r9 sign-off (routing) | met on r9 |
+| static IR drop at most 3% per rail | 1.15% (8.08 mV) on VDD and 0.97% (6.81 mV) on VSS, fed over the M9 pins | r9 sign-off | met on r9 |
+| clock-pin slew at TT at most 60 ps (locked limits) | 39.1 ps at worst; none of the 14,416 register clock pins over the limit in either mode | r9 sign-off (clocks) | met on r9 |
+| DRC, LVS and routing on the final GDS and database | all pass (DRC on 132 of 660 windows, as the tool draws them) | r9 sign-off | met on r9 |
+| about 50,000 cells (statement of work, section Size; an estimate) | 65,428 synthesized cells with 16 walk slots; the specification now plans about 65,000 and gives the reason (section Size) | r9 | planned size corrected |
+| port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes, as the locked limits give them; the sdc, constrained and exceptions checks pass | r9 sign-off | met on r9 |
+| outline fixed at RTL freeze (core 436.5 x 145.5 um) | die 438.6 x 147.7 um, 64,783 um2, inside the goal of 64,700 to 64,850 um2 | r9 sign-off (goals) | met on r9 |
+| routed buses match the bus plan (statement of work, section Bus plan) | all nine buses with their planned bits found, at least half their wire in the band and positive slack, after the walk lookup's pattern was narrowed to its own registers (r9's `make signoff` ran the old pattern and failed on 83 bits for 82) | bus report on r9's final database | met on r9 |
 
 The RTL is frozen (runs/rtl_freeze.rst). Six repairs followed from tests with legal input that the RTL
 failed, each recorded there with the bench test that fails before it: a pending acknowledgement per port
@@ -63,49 +62,37 @@ the fill select was mapped as a chain of eight AO cells on flow_d60e93e's worst 
 
 ## State
 
-Run r8 is `make signoff` from a clean checkout of commit 748da84, which holds the repaired RTL, into an empty
-build folder (runs/route_r8.rst). After the clock tree's repair setup was +9.9 ps at SS, and after the global
-route's repair +2.2 ps with no overflow and hold +10.0 ps at FF; it reached the detailed route after 2 h 55
-min. The detailed route's first three iterations took 145 minutes alone on the machine (r6: 71) and left
-6,149 violations, and the run was stopped in the fourth, since the route alone would have taken the rest of
-the working time. This machine runs the flow about twice as slowly as r6's, so the whole `make
-signoff` on it takes about 11 hours, more than a session (runs/flow_time.rst); the run's stages are content
-stamped, so a later session resumes it in the same clean clone from the last stage that finished. Run r7, on
-the RTL before one equivalent edit, was stopped after the detailed route's first iteration
-(runs/route_r7.rst). The repaired RTL therefore has no final database, sign-off or hand-off views yet.
+Run r9 is `make signoff SIGNOFF_CORES="14 --record"` from a clean checkout of commit 376531a, which holds
+the repaired RTL, into an empty build folder (runs/route_r9.rst). It ran as one command on this machine (15
+cores, 48 GB) from 12:48 to 17:46 on 2026-12-25, 4 h 58 min: 1 h 11 min to the detailed route, 1 h 46 min
+in a detailed route that ended with no violation after eight iterations at 12 threads (43.2 GB peak), both
+ECOs, the final database and GDS, the own checks and a sign-off run of 3,567 s at 14 cores. Every stage
+repeated the figures of run r8 (runs/route_r8.rst), which had been stopped and resumed across machines.
+Setup closed at +8.1 ps at SS after the threshold-swap ECO (`make eco`), which moves no cell or wire, and
+the hold ECO of mode shift (`make eco-hold`) placed 6 hold buffers on the scan inputs' paths.
 
-The block is built by the flow from its committed files alone: r6 went from an empty build folder to the
-GDS in 3 h 21 min on this machine (15 cores, 48 GB), 2 h 21 min of it in a detailed route that ended with
-no violation after 13 iterations at 12 threads (43.7 GB peak). The route-shift stage, new in r6, repairs
-hold in mode shift on the scan inputs' paths and gives slow register clock pins a leaf buffer before the
-detailed route, since every other repair of the flow times mode func only. On extracted parasitics the
-routed database read -44.1 ps setup at SS, and the threshold-swap ECO (`make eco`), which moves no cell or
-wire, took it to +12.9 ps.
+The sign-off run passed 27 classes, among them routing, DRC, LVS, gate-level simulation, equivalence, the
+RTL match, crossings, electrical, IR drop, the SDC and constraint checks, the bench and the goals, and
+failed the slack class on one path: hold -0.5 ps at FF in both modes from the input `mem_rsp_valid` to
+`u_mem_port.response_data[53]`, 1 of 30,212 endpoints. The ports' delays are given against a reference
+clock pin at the mean clock arrival; sign-off picks it with one corner loaded, and the flow, with the slow
+and the fast corner loaded together, had picked a pin 6.5 ps later at FF, so the ECO, which repairs hold
+to a margin of 5 ps, read +5.95 ps on that path. Its margin is now 12 ps (commit 09a7777). Of the own
+checks, scan shift, the clock report, the SLVT share and the four-state reset check of the final netlist
+passed, and the bus report failed: the plan's pattern for the walk lookup also matched the nested tile's
+`walk_waited` flag of the arbiter repair. The pattern now names the bus's own registers (commit f29cef2),
+and the report with it on r9's final database passes. The hand-off views were built from r9's final
+database and pass `make views-check`, with the abstract open over the sensor keep-out on M1 to M4.
 
-The first whole sign-off run on r6's final database (`signoff run signoff/pmh.toml --record`, 45 minutes
-at 12 cores) passed 26 classes, among them routing, DRC, LVS, gate-level simulation, equivalence, the RTL
-match, crossings, electrical, IR drop, the SDC and constraint checks, the bench and the goals, and met the
-clock-pin slew limit on every register. It left one hold miss in mode shift, -14.5 ps at FF on scan_in[5]
-into a register behind the contexts' clock gate. With scan_en held at 1 the gate's SE is high, and OpenSTA
-then passes no clock edge through it, so the flow's mode-shift session had left the registers behind clock
-gates untimed while sign-off times them.
+Run r10 takes both changes from r9's detailed route on (its stage stamps matched up to it), in a clone of
+commit 09a7777 with a copy of r9's build folder; its ECO with the 12 ps margin made 1,473 cells slower for
+hold and ended at +7.4 ps setup at SS and +11.2 ps hold at FF in the flow's session. It is not a
+`make signoff` from a clean checkout, and the block stays unsigned until one passes. Release 1.0 has not
+been marked.
 
-The hold ECO (`make eco-hold`, flow/eco_hold.tcl and flow/eco_hold_route.tcl) now drops that case analysis
-in its session, buffers the scan inputs' paths on the routed database and lies in the chain to the final
-database (commit eca9885). On r6 it placed 5 hold buffers and routed clean in 24 minutes. The whole
-sign-off run on the new final database, alone on the machine (55 minutes at 14 cores), ends in SIGNOFF
-PASS with 28 classes passed and none open, and the project's own checks and the hand-off views pass on the
-same database and netlist (runs/signoff_whole_r6.rst). Both ECO stages, the threshold swaps and the hold
-and clock-pin ECO, run in every build of the flow, and no ECO script or metal patch was written for one
-database alone.
-
-The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. The
-hand-off views (`make views`, `make views-check`) were built from r6's final database after the hold ECO
-and read back (runs/signoff_whole_r6.rst). The abstract now leaves the sensor keep-out open on M1 to M4,
-and `make views-check` requires that opening. The abstract of r6 fails that check, and the new abstract
-has been written and checked only from a placed database, since the repaired RTL has no final one.
-Release 1.0 has not been marked, since `make signoff` has not yet run to its end as one command from a
-clean checkout (the `flow_time` and `layout` rows of `signoff/pending`).
+The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. Both ECO
+stages, the threshold swaps and the hold and clock-pin ECO, run in every build of the flow, and no ECO
+script or metal patch was written for one database alone.
 
 Earlier builds are recorded in runs/: route_b1 (runs/route_b1.rst, runs/signoff_b1.rst) was the first
 routed database of the row-copy RTL, r3 and r4 (runs/route_r3.rst, runs/route_r4.rst) tried the wider
