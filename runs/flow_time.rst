@@ -206,3 +206,28 @@ detailed route to its first iteration (141 to 21 minutes), r8's detailed route w
 and ``make signoff`` on this machine, with the ECOs and the sign-off run at twice r6's times, about 11
 hours, more than a session. On r6's machine the same stages took about 4 h 35 min for the RTL before the
 repairs.
+
+r9 is the third ``make signoff`` from a clean checkout (commit 376531a, the RTL and flow of r8) and the first
+to run to its end as one command, on a new machine of the same kind that ran the flow about twice as fast
+as r8's. A CI run shared the machine up to placement; the rest ran alone (runs/route_r9.rst):
+
+=================================== ================== ===================================================
+stage                               r9                 note
+=================================== ================== ===================================================
+synthesis                           90 s, 0.4 GB       65,428 cells, as r8
+floorplan, scan swap, power grid    86 s, 1.7 GB
+global placement, scan stitch       291 s, 2.1 GB
+placement repair                    254 s, 2.5 GB
+clock tree with repair              1,585 s, 2.8 GB    +9.9 ps after repair, as r8
+global route and repair             1,772 s, 4.2 GB    no overflow, +2.2 ps, as r8
+route-shift                         170 s, 2.9 GB
+detailed route                      6,387 s, 43.2 GB   0 violations after 8 iterations at 12 threads
+threshold-swap ECO and its list     294 s, 4.5 GB
+hold ECO, placement                 245 s, 5.7 GB
+hold ECO, two routes                1,574 s, 39.2 GB   the first stopped by DRT-1231 after 237 s
+final                               216 s, 3.7 GB
+GDS and own checks                  about 9 min
+whole sign-off run                  3,567 s            -j 14, with the views built beside it
+=================================== ================== ===================================================
+
+From the empty folder to the verdict took 4 h 58 min (12:48 to 17:46), within a session on this machine.
