@@ -226,7 +226,7 @@ threshold-swap ECO and its list     294 s, 4.5 GB
 hold ECO, placement                 245 s, 5.7 GB
 hold ECO, two routes                1,574 s, 39.2 GB   the first stopped by DRT-1231 after 237 s
 final                               216 s, 3.7 GB
-GDS and own checks                  about 9 min
+GDS and own checks                  about 21 min
 whole sign-off run                  3,567 s            -j 14, with the views built beside it
 =================================== ================== ===================================================
 
