@@ -242,11 +242,13 @@ notes are those of r9, ``make signoff`` from a clean checkout of the repaired RT
 ======================================== ===================================================== ================
 item                                     figure                                                run
 ======================================== ===================================================== ================
-hold at FF                               -0.5 ps in both modes on one input path, from         r9
-                                         ``mem_rsp_valid``; the ECO's margin is now 12 ps
-layout of the repaired RTL               no whole sign-off from a clean checkout has passed;   r9
-                                         r9's bus report failed on the plan's old pattern
+layout of the repaired RTL               SIGNOFF PASS on r10 (hold +4.3 ps at FF), resumed     r9, r10
+                                         from r9's detailed route; no ``make signoff`` from a
+                                         clean checkout of the current flow has passed yet
 ======================================== ===================================================== ================
+
+The hold figures above are r9's; r10, with the ECO's hold margin of 12 ps, read +4.3 ps at FF in sign-off
+and +5.5 ps in the views' read-back at the fast corner (runs/route_r9.rst).
 
 Three further points are open for integration.
 

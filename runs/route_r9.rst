@@ -117,3 +117,41 @@ The ECO's hold margin is therefore raised from 5 to 12 ps (commit 09a7777), whic
 and keeps 5 ps of margin. The ECO makes a cell slower for hold only where its setup slack is at least 30 ps,
 and the failing path from ``mem_rsp_valid`` has several hundred picoseconds of setup slack inside the block.
 Run r10 applies it from the ECO on r9's detailed route.
+
+Run r10: the ECO with the 12 ps hold margin, from r9's detailed route
+---------------------------------------------------------------------
+
+Run r10 is ``make signoff SIGNOFF_CORES="14 --record"`` in a clone of commit 09a7777 (the hold margin and the
+bus pattern) whose build folder was a copy of r9's, started at 17:46 on 2026-12-25. The content stamps
+matched up to the detailed route, so the run went on from the threshold-swap ECO. It is therefore not a
+``make signoff`` from a clean checkout; its stages before the ECO are r9's.
+
+============================== ================== =============================================================
+stage                          time, peak memory  r10
+============================== ================== =============================================================
+threshold-swap ECO             671 s, 4.5 GB      setup as r9 (1,062 cells to SLVT); hold passes made 1,436, 36
+                                                  and 1 cells slower, 11 cells under the margin left with no
+                                                  swap; end +7.4 ps setup at SS, +11.2 ps hold at FF
+applying the swaps             16 s, 1.0 GB
+hold ECO, placement            300 s, 5.7 GB      mode shift -23.4 ps SS, -15.3 ps FF before; 6 hold buffers;
+                                                  +93.8 ps SS, +43.2 ps FF after
+hold ECO, two routes           255 s and 1,365 s  the first stopped by DRT-1231 on the same pin as r9's; the
+                                                  second ended with no violation (39.1 GB peak)
+final                          169 s, 3.7 GB      +7.7 ps setup at SS, +11.4 ps hold at FF in the flow's session
+own checks                     about 19 min       all pass: scan shift (and its broken chain), clock report,
+                                                  bus report (82 bits on the walk lookup), SLVT 5.4%, four-state
+                                                  reset of the final netlist (and its bad copy)
+whole sign-off run             2,472 s at -j 14   SIGNOFF PASS, 28 classes passed
+============================== ================== =============================================================
+
+The sign-off verdict was ``SIGNOFF PASS pmh: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record``, and ``make signoff`` exited 0 at 19:29. Worst slacks: setup +7.7 ps at SS (mode func),
+hold +4.3 ps at FF in both modes on ``mem_rsp_valid`` to ``u_mem_port.response_data[53]`` (r9: -0.5 ps),
++14.2 ps at TT and +24.6 ps at SS. IR drop 1.15% (8.07 mV) on VDD and 0.97% on VSS, power 82.3 mW, the
+worst register clock-pin slew 39.1 ps at TT, and routing, DRC (132 of 660 windows) and LVS clean. The
+recorded figures are in runs/signoff.csv. The hand-off views, built from r10's final database beside the
+sign-off run, pass ``make views-check`` and its bad-input run; their read-back reads +5.5 ps hold at the fast
+corner (r9: -1.3 ps). The layout picture doc/layout.png is drawn from r10's final database.
+
+Since r9 repeated r8's stages exactly and r10's changes reach no stage before the ECO, a ``make signoff``
+from a clean checkout of commit 09a7777 is expected to give r10's result, but that run has not been made.

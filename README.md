@@ -9,7 +9,9 @@ hold directory and upper-level entries. The block is one flat level, `pmh`, in A
 The block is not signed off. It is signed off when one `make signoff` from a clean checkout ends in SIGNOFF
 PASS with the project's own checks passing (statement of work, section Verification and sign-off). Run r9,
 `make signoff` from a clean checkout of the repaired RTL, ended in SIGNOFF FAIL with one hold miss of 0.5 ps
-at FF (section State). The open items, each with its figure, are in `signoff/pending`.
+at FF. Run r10, the same command with the repair of that miss, resumed from r9's detailed route, ended in
+SIGNOFF PASS with every own check passing, but it did not start from a clean checkout (section State). The
+open items, each with its figure, are in `signoff/pending`.
 
 ![floorplan](doc/floorplan.png)
 
@@ -19,25 +21,26 @@ hypervisor (blue) and nested (purple) caches each have four directory macros and
 Placement and M1-M4 are blocked in the red sensor keep-out, and the orange outline is the fence of the walk
 slots, contexts and scheduler. Grey shading gives the density of the placed standard cells and orange that
 of the fenced cells. The ticks on the west, east and south edges are the signal pins. The routed layers of
-r9's final database (the repaired RTL, after both ECOs) are drawn lightly over the same floorplan in [doc/layout.png](doc/layout.png)
+r10's final database (the repaired RTL, after both ECOs) are drawn lightly over the same floorplan in [doc/layout.png](doc/layout.png)
 (`make layout-picture`).
 
 ## Targets and results
 
 The physical figures are those of run r9, `make signoff` from a clean checkout of commit 376531a (the repaired
 RTL) into an empty build folder, and of its whole sign-off run on that database, SIGNOFF FAIL on one hold
-path (runs/route_r9.rst), unless the row names another run. The three bench figures are measured on the
+path, unless the row names run r10, which repeated r9's stages after the detailed route with a larger ECO
+hold margin and ended in SIGNOFF PASS (runs/route_r9.rst). The three bench figures are measured on the
 repaired RTL by the bench class of the same sign-off run.
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
-| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +8.1 ps at SS in mode func after the threshold-swap ECO, extracted | r9 sign-off | met on r9 |
-| hold at FF with 10 ps uncertainty | -0.5 ps at FF in both modes on one of 30,212 endpoints, from the input mem_rsp_valid to u_mem_port.response_data[53]; the flow's own session read +5.1 ps there (cause: the ports' reference clock pin, runs/route_r9.rst) | r9 sign-off | **not met on r9** |
+| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +8.1 ps at SS in mode func after the threshold-swap ECO, extracted (r10: +7.7 ps) | r9 and r10 sign-off | met |
+| hold at FF with 10 ps uncertainty | r10: +4.3 ps at FF in both modes, on the input mem_rsp_valid to u_mem_port.response_data[53]; r9: -0.5 ps on that path, 1 of 30,212 endpoints (cause: the ports' reference clock pin, runs/route_r9.rst) | r10 sign-off; r9 sign-off | met on r10, not on r9 |
 | request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency`, r9 sign-off | met |
 | restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles with no competing walk, and at most 5 in test `restart_order` with two restarts behind a fill | bench runs `latency` and `restart_order`, r9 sign-off | met |
 | one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload`, r9 sign-off | met |
 | starting utilization 50% | 50.0% of a 436.5 x 145.5 um core (3.00:1) | scripts/check_floorplan.py on the place_9 database; runs/rtl_freeze.rst | met |
-| SLVT at most 35% of cells | 5.5% of the 81,353 cells of r9's final netlist | own check on r9 | met |
+| SLVT at most 35% of cells | 5.5% of the 81,353 cells of r9's final netlist (r10: 5.4%) | own check on r9 and r10 | met |
 | sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside; the abstract open there on M1 to M4 | scripts/check_floorplan.py; views check on r9 | met |
 | M1-M7 signal, M8-M9 power only | no net above M7, supplies on M9 | r9 sign-off (routing) | met on r9 |
 | static IR drop at most 3% per rail | 1.15% (8.08 mV) on VDD and 0.97% (6.81 mV) on VSS, fed over the M9 pins | r9 sign-off | met on r9 |
@@ -84,11 +87,14 @@ passed, and the bus report failed: the plan's pattern for the walk lookup also m
 and the report with it on r9's final database passes. The hand-off views were built from r9's final
 database and pass `make views-check`, with the abstract open over the sensor keep-out on M1 to M4.
 
-Run r10 takes both changes from r9's detailed route on (its stage stamps matched up to it), in a clone of
-commit 09a7777 with a copy of r9's build folder; its ECO with the 12 ps margin made 1,473 cells slower for
-hold and ended at +7.4 ps setup at SS and +11.2 ps hold at FF in the flow's session. It is not a
-`make signoff` from a clean checkout, and the block stays unsigned until one passes. Release 1.0 has not
-been marked.
+Run r10 is the same `make signoff` line in a clone of commit 09a7777, which holds both changes, with a copy
+of r9's build folder: the stage stamps matched up to the detailed route, so it went on from the ECO. Its
+ECO with the 12 ps margin made 1,473 cells slower for hold, and the run ended at 19:29 in `SIGNOFF PASS pmh:
+28 passed` with setup +7.7 ps at SS and hold +4.3 ps at FF, and every own check passed, the bus report among
+them. The hand-off views were built from r10's final database and pass `make views-check`, with the abstract
+open over the sensor keep-out on M1 to M4. r10 did not start from a clean checkout, so the block is not
+signed off until a `make signoff` from a clean checkout of the current commit passes; at r9's times that run
+takes about 5 hours. Release 1.0 has not been marked.
 
 The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. Both ECO
 stages, the threshold swaps and the hold and clock-pin ECO, run in every build of the flow, and no ECO
