@@ -138,10 +138,10 @@ hold ECO, placement            300 s, 5.7 GB      mode shift -23.4 ps SS, -15.3 
 hold ECO, two routes           255 s and 1,365 s  the first stopped by DRT-1231 on the same pin as r9's; the
                                                   second ended with no violation (39.1 GB peak)
 final                          169 s, 3.7 GB      +7.7 ps setup at SS, +11.4 ps hold at FF in the flow's session
-own checks                     about 19 min       all pass: scan shift (and its broken chain), clock report,
+own checks                     about 16 min       all pass: scan shift (and its broken chain), clock report,
                                                   bus report (82 bits on the walk lookup), SLVT 5.4%, four-state
                                                   reset of the final netlist (and its bad copy)
-whole sign-off run             2,472 s at -j 14   SIGNOFF PASS, 28 classes passed
+whole sign-off run             2,470 s at -j 14   SIGNOFF PASS, 28 classes passed (18:48 to 19:29)
 ============================== ================== =============================================================
 
 The sign-off verdict was ``SIGNOFF PASS pmh: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
