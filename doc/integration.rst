@@ -6,7 +6,9 @@ module cache on the east side. The block is hardened flat in ASAP7 with its 15 S
 is handed to chip integration as the views listed below. Ports, words and registers are specified in the
 interface specification, and the floorplan and budgets behind them in the specification.
 
-The block is not signed off, and its open items are given under Open items.
+The block is signed off: run r11, one ``make signoff`` from a clean checkout of commit e4278eb, ended in
+SIGNOFF PASS with every own check passing (runs/route_r11.rst). Points that stay open for integration are
+given under Open items.
 
 Outline and pins
 ----------------
@@ -155,8 +157,8 @@ routes signals on M2 to M7.
 The block's static IR drop is held to 3% per rail, measured from its M9 pins at the throughput workload's
 activity, with 2.0 mW for each 256x128 macro and 1.2 mW for each 64x256 macro (estimates). The whole 3% of
 the statement of work is taken by the block. The chip grid's drop down to the M9 pins adds to it, so the
-chip's own budget must cover that drop separately. The whole sign-off run of r9, on the repaired RTL
-(runs/route_r9.rst), passed the IR-drop check with 1.15% (8.08 mV) on VDD and 0.97% (6.81 mV) on VSS, and
+chip's own budget must cover that drop separately. The whole sign-off run of r11, on the repaired RTL
+(runs/route_r11.rst), passed the IR-drop check with 1.15% (8.07 mV) on VDD and 0.97% (6.81 mV) on VSS, and
 reported a power of 82.3 mW at that activity, which rests on the estimated macro powers.
 
 Sensor keep-out
@@ -223,34 +225,26 @@ that does not read back, and a figure that cannot be parsed, fail the check. ``m
 it on a copy with a west pin moved to M5, the keep-out closed on M1 to M3 and a setup figure replaced by
 text, and must fail. The check takes about 10 minutes on two threads, most of it in STA.
 
-Both targets were run on r9's final database, after both ECOs (runs/route_r9.rst): every view reads
+Both targets were run on r11's final database, after both ECOs (runs/route_r11.rst): every view reads
 back, the abstract leaves the sensor keep-out open on M1 to M4 over 31.0 x 31.5 um, and mode func reads
-+8.1 ps setup and +12.6 ps hold at the slow corner. At the fast corner the read-back reads -1.3 ps hold
-(TNS -1.8 ps): it loads the three corners in one session, so the ports' reference clock pin is the one
-nearest the mean of all three, as in the flow's sessions, and the input paths from ``mem_rsp_valid`` sit at
-the margin that sign-off also failed on r9. Against flat timing the slow model is optimistic by up to
-68.4 ps at the inputs and by up to 82.3 ps at the outputs, and up to 6.6 ps pessimistic at the memory
-port's inputs; most of each difference is the derate and the port drivers that the model leaves out. Mode
-shift reads +8.8 ps hold at the slow corner.
++7.7 ps setup and +24.1 ps hold at the slow corner and +5.5 ps hold at the fast corner; mode shift reads
++21.1 ps hold at the slow corner. The read-back loads the three corners in one session, so the ports'
+reference clock pin is the one nearest the mean of all three, as in the flow's sessions, not the one that
+sign-off picks with one corner loaded; sign-off read +4.3 ps hold at FF on the same database. Against flat
+timing the slow model is optimistic by up to 82.3 ps at the outputs (``tlb3_fill_valid``) and by up to
+68.3 ps at the APB inputs, and up to 6.6 ps pessimistic at the memory port's inputs; most of each
+difference is the derate and the port drivers that the model leaves out.
+
+On r9's final database, with the ECO's hold margin of 5 ps, the same read-back had read -1.3 ps hold at the
+fast corner on the input paths from ``mem_rsp_valid``, where sign-off also failed (runs/route_r9.rst).
 
 Open items
 ----------
 
-The current list, with each figure and its cause, is ``signoff/pending``. The physical figures in these
-notes are those of r9, ``make signoff`` from a clean checkout of the repaired RTL (runs/route_r9.rst).
+``signoff/pending`` lists no open item since r11's SIGNOFF PASS. The physical figures in these notes are
+those of r11 (runs/route_r11.rst), which repeated r10's.
 
-======================================== ===================================================== ================
-item                                     figure                                                run
-======================================== ===================================================== ================
-layout of the repaired RTL               SIGNOFF PASS on r10 (hold +4.3 ps at FF), resumed     r9, r10
-                                         from r9's detailed route; no ``make signoff`` from a
-                                         clean checkout of the current flow has passed yet
-======================================== ===================================================== ================
-
-The hold figures above are r9's; r10, with the ECO's hold margin of 12 ps, read +4.3 ps at FF in sign-off
-and +5.5 ps in the views' read-back at the fast corner (runs/route_r9.rst).
-
-Three further points are open for integration.
+Three points are open for integration.
 
 - The SDC views source ``/opt/signoff/sdc.tcl``, a file of the installed sign-off tool, to place each port
   budget against the layout's mean clock arrival. A chip-level tool without that file needs the delays

@@ -231,3 +231,29 @@ whole sign-off run                  3,567 s            -j 14, with the views bui
 =================================== ================== ===================================================
 
 From the empty folder to the verdict took 4 h 58 min (12:48 to 17:46), within a session on this machine.
+
+r11 is the fourth ``make signoff`` from a clean checkout (commit e4278eb, the flow of 09a7777) and the first
+to end in SIGNOFF PASS. It ran alone on a machine of r9's kind, apart from the hand-off views built beside
+the own checks (runs/route_r11.rst):
+
+=================================== ================== ===================================================
+stage                               r11                note
+=================================== ================== ===================================================
+synthesis                           103 s, 0.4 GB      65,428 cells, as r9
+floorplan, scan swap, power grid    96 s, 1.7 GB
+global placement, scan stitch       309 s, 2.1 GB
+placement repair                    309 s, 2.5 GB
+clock tree with repair              1,785 s, 2.8 GB    +9.9 ps after repair, as r9
+global route and repair             2,095 s, 4.2 GB    no overflow, +2.2 ps, as r9
+route-shift                         148 s, 2.9 GB
+detailed route                      5,308 s, 42.6 GB   0 violations after 8 iterations at 12 threads
+threshold-swap ECO and its list     543 s, 4.5 GB
+hold ECO, placement                 199 s, 5.7 GB
+hold ECO, two routes                1,281 s, 39.0 GB   the first stopped by DRT-1231 after 177 s
+final and GDS                       188 s, 3.7 GB
+own checks                          about 14 min
+whole sign-off run                  2,727 s            -j 14, with the views built beside it
+=================================== ================== ===================================================
+
+From the empty folder to the verdict took 4 h 26 min (20:31:43 to 00:57:30), within a session on this
+machine; the detailed route, 1 h 28 min, is a third of it.

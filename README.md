@@ -6,12 +6,10 @@ credit-based port to the module cache, and answers on four fill ports with trans
 paging-structure caches (guest, hypervisor and nested), each in four 256x128 and one 64x256 SRAM macro,
 hold directory and upper-level entries. The block is one flat level, `pmh`, in ASAP7 at 800 MHz.
 
-The block is not signed off. It is signed off when one `make signoff` from a clean checkout ends in SIGNOFF
-PASS with the project's own checks passing (statement of work, section Verification and sign-off). Run r9,
-`make signoff` from a clean checkout of the repaired RTL, ended in SIGNOFF FAIL with one hold miss of 0.5 ps
-at FF. Run r10, the same command with the repair of that miss, resumed from r9's detailed route, ended in
-SIGNOFF PASS with every own check passing, but it did not start from a clean checkout (section State). The
-open items, each with its figure, are in `signoff/pending`.
+The block is signed off. Run r11, one `make signoff` from a clean checkout of commit e4278eb into an empty
+build folder, ended in SIGNOFF PASS (signoff 1.6d, 28 classes passed) with every own check passing, as the
+statement of work, section Verification and sign-off, asks (runs/route_r11.rst). `signoff/pending` lists no
+open item.
 
 ![floorplan](doc/floorplan.png)
 
@@ -21,35 +19,36 @@ hypervisor (blue) and nested (purple) caches each have four directory macros and
 Placement and M1-M4 are blocked in the red sensor keep-out, and the orange outline is the fence of the walk
 slots, contexts and scheduler. Grey shading gives the density of the placed standard cells and orange that
 of the fenced cells. The ticks on the west, east and south edges are the signal pins. The routed layers of
-r10's final database (the repaired RTL, after both ECOs) are drawn lightly over the same floorplan in [doc/layout.png](doc/layout.png)
+r11's final database (the repaired RTL, after both ECOs) are drawn lightly over the same floorplan in [doc/layout.png](doc/layout.png)
 (`make layout-picture`).
 
 ## Targets and results
 
-The physical figures are those of run r9, `make signoff` from a clean checkout of commit 376531a (the repaired
-RTL) into an empty build folder, and of its whole sign-off run on that database, SIGNOFF FAIL on one hold
-path, unless the row names run r10, which repeated r9's stages after the detailed route with a larger ECO
-hold margin and ended in SIGNOFF PASS (runs/route_r9.rst). The three bench figures are measured on the
-repaired RTL by the bench class of the same sign-off run.
+The physical figures are those of run r11, `make signoff` from a clean checkout of commit e4278eb into an
+empty build folder, and of its whole sign-off run on that database, which ended in SIGNOFF PASS
+(runs/route_r11.rst). Runs r9 (the same flow with an ECO hold margin of 5 ps, SIGNOFF FAIL on one hold path)
+and r10 (r9 resumed from its detailed route with the margin of 12 ps, SIGNOFF PASS) gave the same figures
+where a row names them (runs/route_r9.rst). The three bench figures are measured on the repaired RTL by the
+bench class of r11's sign-off run.
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
-| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +8.1 ps at SS in mode func after the threshold-swap ECO, extracted (r10: +7.7 ps) | r9 and r10 sign-off | met |
-| hold at FF with 10 ps uncertainty | r10: +4.3 ps at FF in both modes, on the input mem_rsp_valid to u_mem_port.response_data[53]; r9: -0.5 ps on that path, 1 of 30,212 endpoints (cause: the ports' reference clock pin, runs/route_r9.rst) | r10 sign-off; r9 sign-off | met on r10, not on r9 |
-| request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency`, r9 sign-off | met |
-| restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles with no competing walk, and at most 5 in test `restart_order` with two restarts behind a fill | bench runs `latency` and `restart_order`, r9 sign-off | met |
-| one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload`, r9 sign-off | met |
+| core clock 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +7.7 ps at SS in mode func after the threshold-swap ECO, extracted (r9: +8.1 ps with the smaller hold margin) | r11 sign-off | met |
+| hold at FF with 10 ps uncertainty | +4.3 ps at FF in both modes, on the input mem_rsp_valid to u_mem_port.response_data[53]; +14.2 ps at TT, +24.6 ps at SS (r9, with the ECO's hold margin of 5 ps: -0.5 ps on that path; cause in runs/route_r9.rst) | r11 sign-off | met |
+| request port to leaf read at the memory port on a directory hit, at most 6 cycles | 5 cycles | bench run `latency`, r11 sign-off | met |
+| restart leaf to first guest-root cache read, at most 5 cycles | 4 cycles with no competing walk, and at most 5 in test `restart_order` with two restarts behind a fill | bench runs `latency` and `restart_order`, r11 sign-off | met |
+| one translation every 2 cycles with 16 walks in flight | 1.706 cycles per translation | bench run `workload`, r11 sign-off | met |
 | starting utilization 50% | 50.0% of a 436.5 x 145.5 um core (3.00:1) | scripts/check_floorplan.py on the place_9 database; runs/rtl_freeze.rst | met |
-| SLVT at most 35% of cells | 5.5% of the 81,353 cells of r9's final netlist (r10: 5.4%) | own check on r9 and r10 | met |
-| sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside; the abstract open there on M1 to M4 | scripts/check_floorplan.py; views check on r9 | met |
-| M1-M7 signal, M8-M9 power only | no net above M7, supplies on M9 | r9 sign-off (routing) | met on r9 |
-| static IR drop at most 3% per rail | 1.15% (8.08 mV) on VDD and 0.97% (6.81 mV) on VSS, fed over the M9 pins | r9 sign-off | met on r9 |
-| clock-pin slew at TT at most 60 ps (locked limits) | 39.1 ps at worst; none of the 14,416 register clock pins over the limit in either mode | r9 sign-off (clocks) | met on r9 |
-| DRC, LVS and routing on the final GDS and database | all pass (DRC on 132 of 660 windows, as the tool draws them) | r9 sign-off | met on r9 |
-| about 50,000 cells (statement of work, section Size; an estimate) | 65,428 synthesized cells with 16 walk slots; the specification now plans about 65,000 and gives the reason (section Size) | r9 | planned size corrected |
-| port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes, as the locked limits give them; the sdc, constrained and exceptions checks pass | r9 sign-off | met on r9 |
-| outline fixed at RTL freeze (core 436.5 x 145.5 um) | die 438.6 x 147.7 um, 64,783 um2, inside the goal of 64,700 to 64,850 um2 | r9 sign-off (goals) | met on r9 |
-| routed buses match the bus plan (statement of work, section Bus plan) | all nine buses with their planned bits found, at least half their wire in the band and positive slack, after the walk lookup's pattern was narrowed to its own registers (r9's `make signoff` ran the old pattern and failed on 83 bits for 82) | bus report on r9's final database | met on r9 |
+| SLVT at most 35% of cells | 5.4% (4,377) of the 81,353 cells of r11's final netlist | own check on r11 | met |
+| sensor keep-out 25 x 25 um at 40%, no cells or M1-M4 within 3 um | blockages in place, no cell, row or M1-M4 wire inside; the abstract open there on M1 to M4 over 31.0 x 31.5 um | scripts/check_floorplan.py; views check on r11 | met |
+| M1-M7 signal, M8-M9 power only | no net above M7, supplies on M9 | r11 sign-off (routing) | met |
+| static IR drop at most 3% per rail | 1.15% (8.07 mV) on VDD and 0.97% (6.81 mV) on VSS, fed over the M9 pins | r11 sign-off | met |
+| clock-pin slew at TT at most 60 ps (locked limits) | 39.1 ps at worst over the 14,416 register clock pins, in both modes | r11 sign-off (clocks) | met |
+| DRC, LVS and routing on the final GDS and database | all pass (DRC on 132 of 660 windows, as the tool draws them) | r11 sign-off | met |
+| about 50,000 cells (statement of work, section Size; an estimate) | 65,428 synthesized cells with 16 walk slots; the specification now plans about 65,000 and gives the reason (section Size) | r11 (synthesis) | planned size corrected |
+| port budgets (west 500 ps, east 680 ps, south 4 ns) | in the SDCs for every port in both modes, as the locked limits give them; the sdc, constrained and exceptions checks pass | r11 sign-off | met |
+| outline fixed at RTL freeze (core 436.5 x 145.5 um) | die 438.6 x 147.7 um, 64,783 um2, inside the goal of 64,700 to 64,850 um2 | r11 sign-off (goals) | met |
+| routed buses match the bus plan (statement of work, section Bus plan) | all nine buses with their planned bits found, at least half their wire in the band and positive slack (r9's `make signoff` ran the walk lookup's old pattern and failed on 83 bits for 82) | bus report on r11's final database | met |
 
 The RTL is frozen (runs/rtl_freeze.rst). Six repairs followed from tests with legal input that the RTL
 failed, each recorded there with the bench test that fails before it: a pending acknowledgement per port
@@ -64,6 +63,23 @@ the fill select was mapped as a chain of eight AO cells on flow_d60e93e's worst 
 `upper_lru[63-s]` and the RTL check, which pairs registers by name, reported all 216 of them different.
 
 ## State
+
+Run r11 is `make signoff SIGNOFF_CORES="14 --record"` from a clean checkout of commit e4278eb, which holds
+the flow of commit 09a7777, into an empty build folder (runs/route_r11.rst). It ran as one command on this
+machine (15 cores, 48 GB) from 20:31 on 2026-12-25 to 00:57 on 2026-12-26, 4 h 26 min, and every stage
+repeated r9's figures up to the detailed route and r10's from the ECO on. It ended in `SIGNOFF PASS pmh: 28
+passed` with setup +7.7 ps at SS and hold +4.3 ps at FF, and `make signoff` exited 0. Every own check passed
+with its run on a bad input failing: scan shift of all 16 chains, the clock report, the bus report, the SLVT
+share (5.4%) and the four-state reset check of `6_final.v`. The hand-off views, built from r11's final
+database beside the own checks, pass `make views-check` and `make views-check-bad`. The block is therefore
+signed off at commit e4278eb; the commits after it change run records and documents only.
+
+Notes that the sign-off run printed and that stay as weaknesses: one mutant survives (it keeps walk slot
+9's clock gate open, which changes no function as read from the RTL; no proof was run and no test checks
+the gating), the RTL match rests on 20,000 random cycles for 293 of its 46,540 points, and power, IR drop
+and the macro paths rest on the fakeram macros' typical-only Liberty figures.
+
+The runs before it:
 
 Run r9 is `make signoff SIGNOFF_CORES="14 --record"` from a clean checkout of commit 376531a, which holds
 the repaired RTL, into an empty build folder (runs/route_r9.rst). It ran as one command on this machine (15
@@ -92,9 +108,7 @@ of r9's build folder: the stage stamps matched up to the detailed route, so it w
 ECO with the 12 ps margin made 1,473 cells slower for hold, and the run ended at 19:29 in `SIGNOFF PASS pmh:
 28 passed` with setup +7.7 ps at SS and hold +4.3 ps at FF, and every own check passed, the bus report among
 them. The hand-off views were built from r10's final database and pass `make views-check`, with the abstract
-open over the sensor keep-out on M1 to M4. r10 did not start from a clean checkout, so the block is not
-signed off until a `make signoff` from a clean checkout of the current commit passes; at r9's times that run
-takes about 5 hours. Release 1.0 has not been marked.
+open over the sensor keep-out on M1 to M4. r10 did not start from a clean checkout.
 
 The testbench's figures are in doc/results.rst and the integration notes in doc/integration.rst. Both ECO
 stages, the threshold swaps and the hold and clock-pin ECO, run in every build of the flow, and no ECO
