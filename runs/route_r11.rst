@@ -99,3 +99,13 @@ Notes of the run that stay open
   ``scan_en`` at 0.
 - Power and IR drop rest on the fakeram macros' Liberty figures, and paths through the macros on their
   typical-only timing; they are estimates.
+
+Release run
+-----------
+
+``signoff run signoff/pmh.toml --release -D build=build/flow -j 14 --out build/so_release`` on r11's build
+folder, in the clone brought to commit 94a01da (this record, with ``signoff/pending`` listing nothing), ran
+alone from 01:25:56 to 02:12:37 on 2026-12-26 and ended in ``SIGNOFF PASS pmh: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``; the record class, which a release compares with
+``runs/signoff.csv``, passed 19 of 19 items. A first try of the same run beside a CI run was stopped by the kernel's
+out-of-memory killer after five minutes, so the release run needs the machine to itself.

@@ -9,7 +9,8 @@ hold directory and upper-level entries. The block is one flat level, `pmh`, in A
 The block is signed off. Run r11, one `make signoff` from a clean checkout of commit e4278eb into an empty
 build folder, ended in SIGNOFF PASS (signoff 1.6d, 28 classes passed) with every own check passing, as the
 statement of work, section Verification and sign-off, asks (runs/route_r11.rst). `signoff/pending` lists no
-open item.
+open item. Release 1.0 is commit 94a01da: the release run (`signoff run signoff/pmh.toml --release`) on
+r11's build ended in SIGNOFF PASS with 29 classes passed.
 
 ![floorplan](doc/floorplan.png)
 
