@@ -608,7 +608,8 @@ second_ack        a second invalidation or reserved command on a held fill port 
                   acknowledgement waits, once on each port
 two_stalled_ports fill ports 0 and 1 held with 30 translates each, 20 translates on each of ports 2 and 3
 errors            memory error responses, parity flips and counters, reserved commands, refused APB
-                  accesses
+                  accesses, and in every way of both levels of the three caches a tag refilled by two
+                  walks, which the second must write into the way that holds it
 core_reset        a core reset alone in mid-traffic and against a pending command, a request in the first
                   cycle after it
 apb_reset         an APB reset alone during a context transfer, an access in the first cycle after it

@@ -284,6 +284,7 @@ class Case:
         self.contexts2 = None
         self.lines = []
         self.tag_count = [0, 0, 0, 0]
+        self.tag_barrier = {}
         self.about = []
         self.barrier_number = 0
         self.blocks = [Block(0)]
@@ -294,11 +295,15 @@ class Case:
         return Vm(self.builder, self.rng, table_gpa, **options)
 
     def next_tag(self, port):
+        # the tags of a port repeat after 256 requests; a tag comes back only in a later barrier than its
+        # last use, since a barrier opens when every earlier fill is in
         count = self.tag_count[port]
-        if count >= 256:
-            raise RuntimeError(f"port {port} ran out of tags")
         self.tag_count[port] += 1
-        return (count * 37 + port * 64 + 5) & 0xFF
+        tag = (count * 37 + port * 64 + 5) & 0xFF
+        if self.tag_barrier.get((port, tag), -1) == self.barrier_number:
+            raise RuntimeError(f"{self.name}: port {port} repeats tag {tag} within barrier {self.barrier_number}")
+        self.tag_barrier[(port, tag)] = self.barrier_number
+        return tag
 
     def request(self, thread, address, access=0, command=TRANSLATE, expect=None, note="", gap=None,
                 port=None, measure=0, twin=False):
@@ -1767,7 +1772,9 @@ def build_caches(case):
     sequence([(1, nested_va(1, 0x40 + k, data_gpa(0x06 + 64 * n, next(fresh)))) for k, n in enumerate(order)])
 
     # parity: a way of each level of each cache gets a flipped entry, found by two lookups close
-    # together; only the first may count, and both must walk past it
+    # together; only the first may count, and both must walk past it. Member k of the set under test is
+    # a (fill, lookup) pair of addresses: the fill makes the entry of tag k, and the lookup must hit it
+    # at the level under test (with a fresh directory entry for an upper-level tag).
     for cache in (GUEST, HYPERVISOR, NESTED):
         for level, ways in ((DIRECTORY, 4), (UPPER, 2)):
             for way in range(ways):
@@ -1775,41 +1782,57 @@ def build_caches(case):
                 case.barrier()
                 thread = 2 if cache == HYPERVISOR else 1
                 tag = 0x100 + 16 * cache + 4 * (level == UPPER) + way
+                members = []
                 if cache != NESTED and level == DIRECTORY:
-                    for other in range(way):
-                        case.request(thread, main_va(thread, 0x20 + other, 0x5C, other), gap=0, port=port(),
-                                     note="other way")
-                    case.request(thread, main_va(thread, 0x11, 0x5D, 9), gap=0, port=port(), note="upper entry")
-                    target = main_va(thread, 0x11, 0x5C, 10)
+                    warm = main_va(thread, 0x11, 0x5D, 9)
+                    warm_note = "upper entry"
+                    for k in range(ways):
+                        va = main_va(thread, 0x20 + k, 0x5C, k) if k != way else main_va(thread, 0x11, 0x5C, 10)
+                        members.append((va, va))
                     twins = [main_va(thread, 0x11, 0x5C, 11), main_va(thread, 0x11, 0x5C, 12)]
                 elif cache != NESTED:
-                    for other in range(way):
-                        case.request(thread, main_va(thread, 0x12 + 64, 0x60 + other, 3), gap=0, port=port(),
-                                     note="other way")
-                    case.request(thread, main_va(thread, 0x0A, 0x6E, 3), gap=0, port=port(), note="warm tables")
-                    target = main_va(thread, 0x12, 0x64, 4)
+                    warm = main_va(thread, 0x0A, 0x6E, 3)
+                    warm_note = "warm tables"
+                    for k in range(ways):
+                        l3 = 0x12 + 64 * (k + 1) if k != way else 0x12
+                        members.append((main_va(thread, l3, 0x60 + k if k != way else 0x64, 3 if k != way else 4),
+                                        main_va(thread, l3, 0x78 + k, 3)))
                     twins = [main_va(thread, 0x12, 0x65, 5), main_va(thread, 0x12, 0x66, 6)]
                 elif level == DIRECTORY:
-                    for other in range(way):
-                        case.request(1, nested_va(1, 0x60 + other, data_gpa(0x30 + other, 0x5C)), gap=0,
-                                     port=port(), note="other way")
-                    case.request(1, nested_va(1, 0x68, data_gpa(0x11, 0x5D)), gap=0, port=port(),
-                                 note="upper entry")
-                    target = nested_va(1, 0x69, data_gpa(0x11, 0x5C))
+                    warm = nested_va(1, 0x68, data_gpa(0x11, 0x5D))
+                    warm_note = "upper entry"
+                    for k in range(ways):
+                        va = (nested_va(1, 0x60 + k, data_gpa(0x30 + k, 0x5C)) if k != way
+                              else nested_va(1, 0x69, data_gpa(0x11, 0x5C)))
+                        members.append((va, va))
                     twins = [nested_va(1, 0x6A, data_gpa(0x11, 0x5C, 1)), nested_va(1, 0x6B, data_gpa(0x11, 0x5C, 2))]
                 else:
-                    for other in range(way):
-                        case.request(1, nested_va(1, 0x70 + other, data_gpa(0x12 + 64, 0x60 + other)), gap=0,
-                                     port=port(), note="other way")
-                    case.request(1, nested_va(1, 0x74, data_gpa(0x0A, 0x6E)), gap=0, port=port(), note="warm tables")
+                    warm = nested_va(1, 0x74, data_gpa(0x0A, 0x6E))
+                    warm_note = "warm tables"
                     target = nested_va(1, 0x75, data_gpa(0x12, 0x64))
                     twins = [nested_va(1, 0x76, data_gpa(0x12, 0x65)), nested_va(1, 0x77, data_gpa(0x12, 0x66))]
+                    for k in range(ways):
+                        l3 = 0x12 + 64 * (k + 1) if k != way else 0x12
+                        fill = nested_va(1, 0x70 + k, data_gpa(l3, 0x60)) if k != way else target
+                        members.append((fill, nested_va(1, 0x80 + k if k != way else 0x82, data_gpa(l3, 0x5D))))
+                for k in range(way):
+                    case.request(thread, members[k][0], gap=0, port=port(), note="other way")
+                case.request(thread, warm, gap=0, port=port(), note=warm_note)
                 case.barrier(check=True, arm=(cache,))
-                case.request(thread, target, gap=0, port=port(), note=f"parity flip, {KIND_NAMES[cache]} way {way}")
+                case.request(thread, members[way][0], gap=0, port=port(),
+                             note=f"parity flip, {KIND_NAMES[cache]} way {way}")
+                for k in range(way + 1, ways):
+                    case.barrier(check=True)
+                    case.request(thread, members[k][0], gap=0, port=port(), note="other way")
                 case.barrier(check=True)
                 same = port()
                 case.request(thread, twins[0], gap=0, port=same, note="finds the flipped entry")
                 case.request(thread, twins[1], gap=0, port=same, twin=True, note="looks up right behind it")
+                # both refill the tag into the set that only the cleared way leaves free, and the second
+                # refill finds the tag in that way; written to any other way, it would evict a tag
+                case.barrier(check=True)
+                for _, lookup in members:
+                    case.request(thread, lookup, gap=0, port=port(), note="every way of the set")
                 del tag
 
     # nested 2 MB leaves in the nested cache: every slot meets each rule, 20 requests at once
@@ -1922,11 +1945,15 @@ def build_caches(case):
         "the victim of the tree pLRU (bit 0 chooses the pair, bits 1 and 2 the way in it, and a",
         "lookup hit or a fill points them away from its way; one bit for an upper-level set).",
         "",
-        "Parity: for every way of every level of the three caches, the other ways of the set are",
-        "filled, a parity flip is armed, and one request fills the entry under test. Two requests",
-        "on one port then look it up back to back: the first finds the error, and the second",
-        "looks up before any refill, so both walk past the entry, and each counter rises by",
-        "exactly one a scenario (the expected reads take the second lookup to miss as well).",
+        "Parity: for every way of every level of the three caches, the ways below it are filled,",
+        "a parity flip is armed, one request fills the entry under test, and the ways above it",
+        "are filled, one a barrier. Two requests on one port then look it up back to back: the",
+        "first finds the error, and the second looks up before any refill, so both walk past the",
+        "entry, and each counter rises by exactly one a scenario (the expected reads take the",
+        "second lookup to miss as well). Both walks refill the tag into the one free way, and",
+        "the second refill finds the tag there, which it must write again. A last barrier looks",
+        "up every tag of the set, which must all hit: a refill written to another way would have",
+        "evicted a tag, and one lookup would miss.",
         "",
         "Nested 2 MB leaves held in the nested cache: 17 requests at once, so that every walk slot",
         "is used, for a write to a leaf with W clear, a fetch from one with XD, a write to one",

@@ -538,7 +538,7 @@ class CaseFiles(unittest.TestCase):
         expected = read_list(folder / "expected.hex")
         blocks = read_barriers(folder / "barriers.hex")
         self.assertEqual(len(requests), len(expected))
-        self.assertLessEqual(len(requests), 1024)
+        self.assertLessEqual(len(requests), 16384)  # the bench holds 16,384 lines
         model = PmhModel(memory, contexts)
         loads = [number for number, word in enumerate(blocks) if word >> 33 & 1]
         self.assertLessEqual(len(loads), 1)
@@ -563,8 +563,9 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(result >> 96 & ((1 << 30) - 1), 0)
             request = Request.unpack(line & ((1 << 96) - 1))
             self.assertEqual(request.pack(), line & ((1 << 96) - 1))
-            self.assertNotIn((port, request.tag), tags)
-            tags.add((port, request.tag))
+            # a tag comes back on its port only in a later barrier
+            self.assertNotIn((port, request.tag, barrier), tags)
+            tags.add((port, request.tag, barrier))
             got = model.execute(request).fill.pack()
             self.assertEqual(got, result & ((1 << 96) - 1), f"{folder.name} line {number}")
         self.assertEqual(read_hex_lines(folder / "requests.hex")[-1], f"{END_OF_LIST:032x}")

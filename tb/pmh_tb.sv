@@ -164,6 +164,7 @@ module pmh_tb;
   int           line_total;
   int           port_lines [4][$];
   bit           tag_used [4][256];
+  int           tag_barrier [4][256];
   bit           line_done [MAX_LINES];
 
   // scoreboard, keyed by port and tag while a request is outstanding
@@ -509,13 +510,17 @@ module pmh_tb;
       if (changed != 1) fail($sformatf("contexts2.hex changes %0d threads, the bench loads exactly one", changed));
     end
 
+    // a tag comes back on its port only in a later barrier than its last use, since a barrier opens
+    // when every earlier fill is in
     for (int i = 0; i < line_total; i++) begin
       int p;
       int t;
       p = line_port(i);
       t = int'(request_line[i][70:63]);
-      if (tag_used[p][t]) fail($sformatf("requests.hex line %0d repeats tag %0d on port %0d", i + 1, t, p));
+      if (tag_used[p][t] && tag_barrier[p][t] == line_barrier[i])
+        fail($sformatf("requests.hex line %0d repeats tag %0d on port %0d within one barrier", i + 1, t, p));
       tag_used[p][t] = 1'b1;
+      tag_barrier[p][t] = line_barrier[i];
       port_lines[p].push_back(i);
     end
     $display("case %s: %0d requests (ports %0d %0d %0d %0d), %0d barriers", case_name, line_total,

@@ -73,7 +73,21 @@ passed` with setup +7.7 ps at SS and hold +4.3 ps at FF, and `make signoff` exit
 with its run on a bad input failing: scan shift of all 16 chains, the clock report, the bus report, the SLVT
 share (5.4%) and the four-state reset check of `6_final.v`. The hand-off views, built from r11's final
 database beside the own checks, pass `make views-check` and `make views-check-bad`. The block is therefore
-signed off at commit e4278eb; the commits after it change run records and documents only.
+signed off at commit e4278eb. The commits after it change run records, documents and the bench's `caches`
+case, never the RTL, the constraints or the flow.
+
+The `caches` case now checks the refill of a tag that is already cached: in every way of both levels of the
+guest, hypervisor and nested caches, two walks refill one tag, the second finds it in the way that the
+first took, and a last barrier looks up every tag of the full set, whose reads show a refill written to
+another way as an evicted tag. The case has 1,097 requests, so a tag comes back on its port in a later
+barrier, which the generator, the model's tests and the bench allow and check. Run on 2026-12-26 with this
+change, the function group (`make function-check`: lock, design, bench, coverage, mutants) passed, with the
+bench's figures unchanged and 30 of 30 and 19 of 20 mutants caught (survivor 106, as before). A fault that
+writes such a refill to the pLRU victim, in any of the four directory ways or the two upper-level ways,
+fails the `errors` run: each of the six was run once on a copy of the RTL, outside the repository, and each
+failed on the read count of the last barrier in the guest, hypervisor and nested caches (the statement
+blanked at rtl/pmh_psc.sv line 553 among them). The sign-off's gate-level class, which
+replays the bench on the netlists, has not run on the new case: no netlist was rebuilt after it.
 
 Notes that the sign-off run printed and that stay as weaknesses: one mutant survives (it keeps walk slot
 9's clock gate open, which changes no function as read from the RTL; no proof was run and no test checks
