@@ -6,8 +6,9 @@ module cache on the east side. The block is hardened flat in ASAP7 with its 15 S
 is handed to chip integration as the views listed below. Ports, words and registers are specified in the
 interface specification, and the floorplan and budgets behind them in the specification.
 
-The block is signed off: run r11, one ``make signoff`` from a clean checkout of commit e4278eb, ended in
-SIGNOFF PASS with every own check passing (runs/route_r11.rst). Points that stay open for integration are
+The block is signed off: run r12, one ``make signoff`` from a clean checkout of commit e0d717c, ended in
+SIGNOFF PASS with every own check passing (runs/route_r12.rst), as run r11 had at commit e4278eb, which
+holds the same RTL, constraints and flow (runs/route_r11.rst). Points that stay open for integration are
 given under Open items.
 
 Outline and pins
@@ -225,7 +226,8 @@ that does not read back, and a figure that cannot be parsed, fail the check. ``m
 it on a copy with a west pin moved to M5, the keep-out closed on M1 to M3 and a setup figure replaced by
 text, and must fail. The check takes about 10 minutes on two threads, most of it in STA.
 
-Both targets were run on r11's final database, after both ECOs (runs/route_r11.rst): every view reads
+Both targets were run on r11's final database, after both ECOs (runs/route_r11.rst), and again on r12's
+with the same figures (runs/route_r12.rst): every view reads
 back, the abstract leaves the sensor keep-out open on M1 to M4 over 31.0 x 31.5 um, and mode func reads
 +7.7 ps setup and +24.1 ps hold at the slow corner and +5.5 ps hold at the fast corner; mode shift reads
 +21.1 ps hold at the slow corner. The read-back loads the three corners in one session, so the ports'
@@ -242,7 +244,7 @@ Open items
 ----------
 
 ``signoff/pending`` lists no open item since r11's SIGNOFF PASS. The physical figures in these notes are
-those of r11 (runs/route_r11.rst), which repeated r10's.
+those of r11 (runs/route_r11.rst), which repeated r10's and which r12 repeated (runs/route_r12.rst).
 
 Three points are open for integration.
 

@@ -257,3 +257,29 @@ whole sign-off run                  2,727 s            -j 14, with the views bui
 
 From the empty folder to the verdict took 4 h 26 min (20:31:43 to 00:57:30), within a session on this
 machine; the detailed route, 1 h 28 min, is a third of it.
+
+r12 is the fifth ``make signoff`` from a clean checkout (commit e0d717c: the RTL and flow of e4278eb with the
+refill test in the bench), on a machine of r11's kind that held no earlier build. CI shared the machine for
+its first 14 minutes, and the hand-off views were built beside the own checks (runs/route_r12.rst):
+
+=================================== ================== ===================================================
+stage                               r12                note
+=================================== ================== ===================================================
+synthesis                           65 s, 0.4 GB       65,428 cells, as r11
+floorplan, scan swap, power grid    75 s, 1.7 GB
+global placement, scan stitch       242 s, 2.1 GB
+placement repair                    231 s, 2.5 GB
+clock tree with repair              1,409 s, 2.8 GB    +9.9 ps after repair, as r11
+global route and repair             1,397 s, 4.2 GB    no overflow, +2.2 ps, as r11
+route-shift                         132 s, 2.9 GB
+detailed route                      4,791 s, 42.7 GB   0 violations after 8 iterations at 12 threads
+threshold-swap ECO and its list     404 s, 4.5 GB
+hold ECO, placement                 171 s, 5.7 GB
+hold ECO, two routes                1,097 s, 38.2 GB   the first stopped by DRT-1231 after 160 s
+final and GDS                       158 s, 3.7 GB
+own checks                          about 11 min
+whole sign-off run                  2,223 s            -j 14, with the views built beside the own checks
+=================================== ================== ===================================================
+
+From the empty folder to the verdict took 3 h 38 min (19:56:51 to 23:34:39), within a session on this
+machine; the detailed route, 1 h 20 min, is a third of it.

@@ -62,3 +62,5 @@ r10,r9 from its detailed route on; commit 09a7777 (ECO hold margin 12 ps; bus pa
 r10_signoff,r10 final database; sign-off run of the same make signoff,whole sign-off run: SIGNOFF PASS,7.7,0.0,4.3,0,0,,81353,runs/route_r9.rst
 r11,RTL and flow of e4278eb (flow of 09a7777); make signoff from a clean checkout; empty build folder; THREADS=8,final database and GDS (detailed route 8 iterations; both ECOs),7.7,0.0,11.4,0,0,34423,81353,runs/route_r11.rst
 r11_signoff,r11 final database; sign-off run of the same make signoff,whole sign-off run: SIGNOFF PASS,7.7,0.0,4.3,0,0,,81353,runs/route_r11.rst
+r12,RTL and flow of e4278eb with the bench of e0d717c; make signoff from a clean checkout; empty build folder; THREADS=8,final database and GDS (detailed route 8 iterations; both ECOs),7.7,0.0,11.4,0,0,34423,81353,runs/route_r12.rst
+r12_signoff,r12 final database; sign-off run of the same make signoff,whole sign-off run: SIGNOFF PASS,7.7,0.0,4.3,0,0,,81353,runs/route_r12.rst

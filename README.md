@@ -6,11 +6,12 @@ credit-based port to the module cache, and answers on four fill ports with trans
 paging-structure caches (guest, hypervisor and nested), each in four 256x128 and one 64x256 SRAM macro,
 hold directory and upper-level entries. The block is one flat level, `pmh`, in ASAP7 at 800 MHz.
 
-The block is signed off. Run r11, one `make signoff` from a clean checkout of commit e4278eb into an empty
+The block is signed off. Run r12, one `make signoff` from a clean checkout of commit e0d717c into an empty
 build folder, ended in SIGNOFF PASS (signoff 1.6d, 28 classes passed) with every own check passing, as the
-statement of work, section Verification and sign-off, asks (runs/route_r11.rst). `signoff/pending` lists no
-open item. Release 1.0 is commit 94a01da: the release run (`signoff run signoff/pmh.toml --release`) on
-r11's build ended in SIGNOFF PASS with 29 classes passed.
+statement of work, section Verification and sign-off, asks (runs/route_r12.rst); run r11 had done the same
+at commit e4278eb, which holds the same RTL, constraints and flow with the bench before its refill test
+(runs/route_r11.rst). `signoff/pending` lists no open item. Release 1.0 is commit 94a01da: the release run
+(`signoff run signoff/pmh.toml --release`) on r11's build ended in SIGNOFF PASS with 29 classes passed.
 
 ![floorplan](doc/floorplan.png)
 
@@ -30,7 +31,8 @@ empty build folder, and of its whole sign-off run on that database, which ended 
 (runs/route_r11.rst). Runs r9 (the same flow with an ECO hold margin of 5 ps, SIGNOFF FAIL on one hold path)
 and r10 (r9 resumed from its detailed route with the margin of 12 ps, SIGNOFF PASS) gave the same figures
 where a row names them (runs/route_r9.rst). The three bench figures are measured on the repaired RTL by the
-bench class of r11's sign-off run.
+bench class of r11's sign-off run. Run r12, the same `make signoff` at commit e0d717c, repeated every figure
+of the table (runs/route_r12.rst).
 
 | target (statement of work, section Targets) | measured | run | state |
 |---|---|---|---|
@@ -72,22 +74,27 @@ repeated r9's figures up to the detailed route and r10's from the ECO on. It end
 passed` with setup +7.7 ps at SS and hold +4.3 ps at FF, and `make signoff` exited 0. Every own check passed
 with its run on a bad input failing: scan shift of all 16 chains, the clock report, the bus report, the SLVT
 share (5.4%) and the four-state reset check of `6_final.v`. The hand-off views, built from r11's final
-database beside the own checks, pass `make views-check` and `make views-check-bad`. The block is therefore
-signed off at commit e4278eb. The commits after it change run records, documents and the bench's `caches`
-case, never the RTL, the constraints or the flow.
+database beside the own checks, pass `make views-check` and `make views-check-bad`.
 
-The `caches` case now checks the refill of a tag that is already cached: in every way of both levels of the
-guest, hypervisor and nested caches, two walks refill one tag, the second finds it in the way that the
-first took, and a last barrier looks up every tag of the full set, whose reads show a refill written to
-another way as an evicted tag. The case has 1,097 requests, so a tag comes back on its port in a later
-barrier, which the generator, the model's tests and the bench allow and check. Run on 2026-12-26 with this
-change, the function group (`make function-check`: lock, design, bench, coverage, mutants) passed, with the
-bench's figures unchanged and 30 of 30 and 19 of 20 mutants caught (survivor 106, as before). A fault that
-writes such a refill to the pLRU victim, in any of the four directory ways or the two upper-level ways,
-fails the `errors` run: each of the six was run once on a copy of the RTL, outside the repository, and each
-failed on the read count of the last barrier in the guest, hypervisor and nested caches (the statement
-blanked at rtl/pmh_psc.sv line 553 among them). The sign-off's gate-level class, which
-replays the bench on the netlists, has not run on the new case: no netlist was rebuilt after it.
+Commit e0d717c adds a test to the bench's `caches` case and changes no RTL, constraint or flow file: it
+checks the refill of a tag that is already cached. In every way of both levels of the guest, hypervisor and
+nested caches, two walks refill one tag, the second finds it in the way that the first took, and a last
+barrier looks up every tag of the full set, whose reads show a refill written to another way as an evicted
+tag. The case has 1,097 requests, so a tag comes back on its port in a later barrier, which the generator,
+the model's tests and the bench allow and check. A fault that writes such a refill to the pLRU victim, in
+any of the four directory ways or the two upper-level ways, fails the `errors` run: each of the six was run
+once on a copy of the RTL, outside the repository, and each failed on the read count of the last barrier in
+the guest, hypervisor and nested caches (the statement blanked at rtl/pmh_psc.sv line 553 among them).
+
+Run r12 is the same `make signoff` line from a clean checkout of commit e0d717c into an empty build folder,
+on a machine that held no earlier build (runs/route_r12.rst). It ran as one command from 19:56 to 23:34 on
+2026-12-26, 3 h 38 min, CI sharing the machine for its first 14 minutes, and every stage repeated r11's
+figures. It ended in `SIGNOFF PASS pmh: 28 passed`, with the bench (16 of 16) and the gate-level simulation
+of the bench on both netlists (24 of 24) running the new case, mutants 30 of 30 and 19 of 20 caught, and
+`make signoff` exited 0. Every own check passed with its run on a bad input failing, and the hand-off views
+built from r12's final database pass `make views-check` and `make views-check-bad`. The recorded figures
+and the layout picture came out identical to r11's. The block is therefore signed off at commit e0d717c;
+the commits after it change run records and documents only.
 
 Notes that the sign-off run printed and that stay as weaknesses: one mutant survives (it keeps walk slot
 9's clock gate open, which changes no function as read from the RTL; no proof was run and no test checks
